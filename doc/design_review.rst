@@ -1,0 +1,142 @@
+==============================
+Kilcullen-RAST design review
+==============================
+
+The plan was reviewed once before design work by reviewers who had no part in it and were given only the
+requirements and the plan. They worked concrete cases through it and reported the faults they could show.
+Every finding was accepted, and none eased a requirement. DR-15 and DR-16 were found later, while the
+specification was written, and are kept in the same form.
+
+Bench runs are named by their ``test=`` argument. Flow runs are named by their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - The merge popped quads q1 to q4 of a lane in clock c and in clock c+1 selected entries 0 to 3 with its
+       registered choice. Those entries then held q5 to q8, so q1 to q4 were lost and a later beat carried
+       another primitive's data.
+     - The tile shows its flags live and the data of the same four entries one clock later from a registered
+       copy, and the registered choice selects from that copy. The merge has two stages and the output FIFO
+       holds five beats.
+     - ``test=quads``, ``test=backpressure`` (multi-quad primitives popped on consecutive clocks from one lane
+       and across lanes, every record compared with the model)
+   * - DR-2
+     - serious
+     - The push was decided on the occupancy at the start of the clock while the newest entry was held back.
+       Fully covered 4x4-quad primitives then left at 2.67 quads per clock, and partly covered ones at 3.33 to
+       3.67.
+     - A block enters the queue when the room left after the same clock's pops is enough, so the pop count is
+       an input to the push.
+     - ``test=quads`` (``bench_quads_per_clock`` at least 4.0)
+   * - DR-3
+     - serious
+     - The merge loop summed to 1,056 to 1,104 ps with LVT cells. The tile needed 284 ps (SLVT) to 339 ps
+       (LVT) after a pop arriving at 750 ps, against the 250 ps it was given.
+     - The quad queue is a circular buffer, so a pop moves only the read pointer and the occupancy. The pop
+       count is one-hot and arrives by 700 ps, the loop is split 150, 550 and 300 ps, and its cells may be
+       SLVT on both levels.
+     - ``runs/lane_place.rst``, ``runs/top_place.rst``, ``runs/top_flat_timing.rst`` (placed loop at SS,
+       timed flat across the tile boundary)
+   * - DR-4
+     - serious
+     - With scissor x minimum 5, the triangle (3, 0) (9, 0) (3, 6) covered pixel (4, 0), because the scissor
+       clipped only the quad-aligned box.
+     - Each pixel's edge result is ANDed with a column and row mask made from the clipped box.
+     - ``test=scissor`` (odd minima and even maxima on both axes), ``test=smoke``
+   * - DR-5
+     - serious
+     - After reset, a commit of lane mask 0xfe sent the first primitive to lane 1 while the merge pointer
+       waited on the disabled lane 0, and the block hung. A commit in traffic that disabled the lane under
+       both pointers did the same.
+     - Every commit runs with the block empty and loads the dispatch and merge pointers with the lowest
+       enabled lane.
+     - ``test=masks`` (0xfe after reset, masks that remove the lane under the pointers)
+   * - DR-6
+     - serious
+     - A committed mask of zero let the buffer fill with records that no lane could take. The commit that
+       restored the mask then waited forever for an empty block.
+     - A commit of a zero mask keeps the current mask, sets the mask error and acknowledges.
+     - ``test=masks`` (zero mask in traffic, error bit read, traffic continues)
+   * - DR-7
+     - serious
+     - An out-of-contract primitive dropped in lane 3 left the merge waiting on lane 3. P11 then left ahead of
+       P4 to P10, or the block hung.
+     - An out-of-contract primitive yields one null token, counts as culled and sets the sticky contract
+       error.
+     - ``test=contract`` (out-of-contract primitives in traffic, order, counter and error bit checked)
+   * - DR-8
+     - serious
+     - With scissor x 8192 to 16383 and a primitive near x = 101, the clipped box was empty, yet one block was
+       tested at x = 8192. There the 28-bit edge values wrapped and marked pixels covered.
+     - A primitive whose clipped box is empty on either axis skips the block test and yields a null token.
+     - ``test=scissor`` (primitives wholly outside the scissor on each side)
+   * - DR-9
+     - serious
+     - A ring write to a scissor shadow while a commit waited behind a stalled east port changed the shadow on
+       a ring edge while the core loaded it on an unrelated core edge, so the configuration was torn or
+       metastable. A ring reset during a pending commit did the same.
+     - Writes to indices 0 to 2 are refused while a commit is pending. A ring reset drops the request in its
+       first cycle and clears the shadows one ring clock later.
+     - ``test=ring`` (write and ring reset during a pending commit), the sign-off crossing check with the
+       shadows as a qualified crossing
+   * - DR-10
+     - minor
+     - A packet sent in the first ring clock after ``ring_rst_n`` rose was dropped silently, because the
+       synchronizer still held the station in reset.
+     - The interface states that packets sampled at the first two ``ring_clk`` edges after ``ring_rst_n``
+       rises are dropped.
+     - ``test=ring`` (a packet right after that window is served)
+   * - DR-11
+     - minor
+     - A beat offered in the first cycle of a core reset completed its handshake on the registered
+       ``prim_ready`` and was lost.
+     - ``prim_ready`` and ``quad_valid`` are gated by the synchronized reset.
+     - ``test=core_reset`` (reset asserted with ``prim_valid`` high, no handshake completes in reset)
+   * - DR-12
+     - minor
+     - A core reset between the snapshot acknowledge and the ring capture rewrote the snapshot register while
+       the ring side sampled it.
+     - The snapshot register and its acknowledge are left out of the core reset, and no snapshot copy is
+       made in reset.
+     - ``test=core_reset`` (core reset during a snapshot, the ring reads a whole old or a whole new set)
+   * - DR-13
+     - minor
+     - A 10 um spine has about 405 routable horizontal tracks for 536 to 637 bus and control wires.
+     - The bus runs on M6 over the tile rows beside the spine, and the spine holds pin taps and repeaters.
+     - ``runs/top_place.rst`` (global route without overflow, with the congestion picture)
+   * - DR-14
+     - minor
+     - The credit from the farthest tile reached dispatch at 450 to 527 ps and drove the stall in the same
+       cycle, 974 to 1,077 ps in all. The plan also claimed one record per clock with one lane enabled, which
+       two credits cannot give.
+     - Credits are registered where they arrive, with one more register in the centre column for lanes 4
+       to 7. The single-lane rate is stated as 0.5 primitives per clock on lanes 0 to 3 and 0.4 on lanes 4
+       to 7.
+     - ``runs/top_place.rst``, ``runs/top_flat_timing.rst`` (placed dispatch at SS), ``test=masks`` (one
+       lane enabled)
+   * - DR-15
+     - serious
+     - The plan bounded vertex differences below 8 pixels. Vertices at x = 1.50390625 and x = 10.49609375
+       give ``bx0 = 2`` and ``bx1 = 9``, a span of four quads, so a difference of 2302 units (8.99 pixels) is
+       within the contract. Sized from the plan, a 12-bit difference wraps 2302 to -1794. In the triangle
+       (1.50390625, 1.50390625) (10.49609375, 1.50390625) (1.50390625, 10.49609375) pixel (5, 5) then fails
+       edge v0 to v1 although it is covered.
+     - The specification bounds the spread at 2302 units, sizes vertex differences at 13 bits and edge
+       values at 25 bits, and carries edge values in 28 bits.
+     - ``test=contract`` (the triangle above), ``test=quads`` (spreads of exactly 8 pixels, 2048 units,
+       which already overflow 12 bits)
+   * - DR-16
+     - minor
+     - The regions add up to 413 um of width, but a die 172.26 um high (two tiles, the spine and margins of
+       1.08 um) is 413.4 um wide at 2.4 to 1 and leaves only 411.3 um of core between the margins.
+     - The core height grows by three rows to 170.91 um, which gives a die of 415.4 um by 173.07 um with
+       413.2 um of core width.
+     - ``runs/top_place.rst`` (placed outline and regions, held to the floorplan by the CI check)

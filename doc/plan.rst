@@ -1,0 +1,953 @@
+============================
+Kilcullen-RAST specification
+============================
+
+The design
+==========
+
+Kilcullen-RAST rasterizes small primitives for one raster engine of a desktop GPU. Upstream setup sends it
+every primitive whose bounding box spans at most 4x4 quads, and a primitive outside that contract is flagged
+and culled. The block tests the primitive's pixel centres against its three edges and the scissor rectangle,
+interpolates depth at each quad, and sends the non-empty quads downstream in primitive order.
+
+The block is hardened in ASAP7 at 1.0 GHz as the top level ``rast_top``. It holds eight instances of the
+lane tile ``rast_lane`` and eight ``fakeregfile_128x64`` two-port SRAMs, which form the input buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planning size
+   * - top
+     - ``rast_top``
+     - 1
+     - 18,000 cells and eight SRAMs
+   * - tile
+     - ``rast_lane``
+     - 8
+     - 26,000 cells
+
+The west port takes two 256-bit primitive records per clock and the east port sends up to four 64-bit quad
+records per clock. The block sustains two primitives per clock while they average two quads or fewer, and
+four quads per clock otherwise. Each lane tests one block of 2x2 quads (16 pixels) per clock, which is the
+default of the tile parameter ``PIXELS_PER_CLOCK``. In an idle block the first quad of a primitive leaves the
+east port at most 17 clocks after its input handshake, against the limit of 18 on which the downstream depth
+cache reserves its lookup. A register ring on its own 100 MHz clock carries the scissor rectangle, the
+lane-enable mask, two status bits and four event counters.
+
+The ports, handshakes and registers are specified in *Kilcullen-RAST interface*. The Python model
+``model/rast_model.py`` is the executable form of the arithmetic in the section Records.
+
+Data flow
+=========
+
+A primitive record is captured by the west input register and written into the input buffer, which holds
+256 records in two banks of four SRAMs. Records are read back in order, two per clock when two are buffered,
+into the read register. Dispatch assigns them to the enabled lanes in round-robin order and loads them with
+their take strobes into the bus register, which drives all eight tiles.
+
+In the tile, a two-entry input queue holds records until setup takes them. Setup computes the bounding box,
+the contract test, the scissor clip, the edge-function origins and the depth at the clipped box's origin in
+three stages. The block test then steps through one to four blocks in raster order, one per clock. It
+evaluates 48 edge conditions per block, interpolates depth, and in its second stage pushes the non-empty
+quads into the eight-entry quad queue. The tile shows the flags of its four oldest queue entries live and
+their data one clock later.
+
+The ordered merge in the centre column follows the lanes in the same round-robin order as dispatch. It
+chooses up to four quads per clock for the output slots and registers the choice. In the next clock it
+selects the chosen entries' data into its output register. The output FIFO at the east edge holds five beats,
+and its head register drives the east port.
+
+Order
+-----
+
+Dispatch gives each record to the next enabled lane in index order, starting after reset and after every
+commit at the lowest enabled lane. A lane without a credit is never skipped. Dispatch waits for it instead,
+because the merge visits the lanes in the same order and takes exactly one primitive per visit. Two records
+go out in one clock when the next two lanes in order both have a credit. A lane never takes two records in
+one clock, so with one lane enabled dispatch sends one record per clock at most.
+
+Latency
+-------
+
+Latency is counted in rising edges of ``clk``. Edge 0 is the edge at which ``prim_valid`` and ``prim_ready``
+are sampled high, and the west input register captures the record at that edge. Each clock in the table is
+one register stage, so the output FIFO's head register is loaded at edge 13 and ``quad_valid`` is high after
+it. With ``quad_ready`` high the first quad transfers at edge 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - clocks
+     - loaded at edge
+   * - west input register
+     - ``rast_input``
+     - 1
+     - 0
+   * - buffer write
+     - ``rast_input``, SRAMs
+     - 1
+     - 1
+   * - buffer read (macro output)
+     - SRAMs
+     - 1
+     - 2
+   * - read register
+     - ``rast_input``
+     - 1
+     - 3
+   * - lane choice into the bus register
+     - ``rast_dispatch``
+     - 1
+     - 4
+   * - lane input queue
+     - ``rast_lane_input``
+     - 1
+     - 5
+   * - setup
+     - ``rast_setup``
+     - 3
+     - 6 to 8
+   * - block test and depth (the second stage pushes the queue)
+     - ``rast_block_test``, ``rast_depth``
+     - 2
+     - 9 and 10
+   * - merge choice register
+     - ``rast_merge``
+     - 1
+     - 11
+   * - merge output register
+     - ``rast_merge``
+     - 1
+     - 12
+   * - output FIFO head (port register)
+     - ``rast_output``
+     - 1
+     - 13
+   * - total
+     -
+     - 14
+     -
+
+The testbench figure ``bench_latency_cycles`` is the edge at which the first quad transfers with
+``quad_ready`` high, less the edge of the input handshake. It is 14 when the first quad is visible at once.
+The lane holds back the newest entry of an open primitive until the next block pushes quads or the primitive
+ends, so that the end flag lands on the real last quad. A first quad in the first block followed by three
+empty blocks is therefore shown three clocks later, and the worst case is 17 against the limit of 18. At
+8 pixels per clock the hold-back reaches seven clocks (worst case 21), so that setting needs a shorter
+pipeline elsewhere before it can be chosen. If placed timing shows that the bus cannot reach the far tiles
+in one clock, a register in the centre column is added and the worst case becomes 18.
+
+Credit loops
+------------
+
+Dispatch holds two credits for each lane's two-entry input queue. A credit comes back when the record leaves
+the queue, and it is registered where it arrives. The credits of lanes 4 to 7 pass one more register in the
+centre column. The table gives the loop for a record that goes straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - lanes 0 to 3
+     - lanes 4 to 7
+   * - D
+     - the bus register loads the record and its take strobe, and a credit is spent
+     - the same
+   * - D+1
+     - the lane input queue holds the record
+     - the same
+   * - D+2
+     - setup takes the record, and ``bus_credit`` is registered high
+     - the same
+   * - D+3
+     - the credit is registered at dispatch
+     - the credit is registered in the centre column
+   * - D+4
+     - a new take can spend the credit
+     - the credit is registered at dispatch
+   * - D+5
+     -
+     - a new take can spend the credit
+
+The round trip is four clocks for lanes 0 to 3 and five for lanes 4 to 7. Two credits then allow a lane
+0.5 or 0.4 records per clock. Two primitives per clock need 0.25 per lane, a margin of 1.6 on the east lanes.
+With one lane enabled the block takes 0.5 primitives per clock on lanes 0 to 3 and 0.4 on lanes 4 to 7.
+
+The output FIFO returns a credit to the merge for each beat that leaves the port. The credit is registered
+at the FIFO, and the merge's credit counter registers it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - M
+     - the merge registers a choice that fills a beat and spends a credit
+   * - M+1
+     - the merge output register holds the beat
+   * - M+2
+     - the beat enters the FIFO, and in an empty FIFO it is the port register
+   * - M+3
+     - the beat transfers with ``quad_ready`` high, and the FIFO registers the credit
+   * - M+4
+     - the merge's credit counter takes the credit
+   * - M+5
+     - a new choice can spend it
+
+The round trip is five clocks, so five beats (the port register and four behind it) sustain one beat per
+clock. The merge starts with five credits.
+
+The west port has no credit loop. ``prim_ready`` is registered, so the buffer's room test counts every record
+that can still arrive after it falls. Each bank can take one record per clock from the west input register
+and one from each of the two beats that the port may still accept. ``prim_ready`` is therefore high only
+while both banks have at least three free rows, and a beat accepted with ``prim_ready`` high always finds
+room.
+
+Throughput
+----------
+
+Two primitives per clock is 0.25 primitives per lane per clock, within the credit loops above. The block
+test takes one block per clock, so a lane handles primitives of ``b`` blocks at ``1/b`` per clock. A
+primitive whose clipped box spans at most two quads on each axis is one block. A primitive whose box spans
+three or four quads on both axes is four blocks and holds a lane to exactly 0.25 per clock, so a stream of
+such primitives meets two per clock with no margin. The merge fills four slots and ends up to four
+primitives per clock, which two primitives of two quads fill exactly. A fully covered 4x4-quad primitive
+gives its lane four quads per clock. The merge takes them in one visit per clock, and the push rule lets the
+queue take a block in the clock in which it is popped, so such a stream leaves at four quads per clock.
+
+Records
+=======
+
+Coordinates are integers in units of 1/256 pixel (``X = 256 * x``). Pixel ``(px, py)`` has its centre at
+``PX = 256 * px + 128``, ``PY = 256 * py + 128``. Screen y grows downward. The surface holds pixels 0 to 16383
+on each axis.
+
+Primitive record
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 23:0
+     - x0
+     - signed 16.8, two's complement (value = integer / 256 pixels)
+   * - 47:24
+     - y0
+     - signed 16.8
+   * - 71:48
+     - x1
+     - signed 16.8
+   * - 95:72
+     - y1
+     - signed 16.8
+   * - 119:96
+     - x2
+     - signed 16.8
+   * - 143:120
+     - y2
+     - signed 16.8
+   * - 175:144
+     - A
+     - signed 8.24 (value = integer / 2^24)
+   * - 207:176
+     - B
+     - signed 8.24
+   * - 239:208
+     - C
+     - signed 8.24
+   * - 255:240
+     - id
+     - unsigned 16
+
+Depth is ``z = A * x + B * y + C`` with ``x`` and ``y`` in pixels at a pixel centre.
+
+Quad record
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 12:0
+     - qx
+     - pixel x / 2
+   * - 25:13
+     - qy
+     - pixel y / 2
+   * - 29:26
+     - mask
+     - bit 0 pixel (2qx, 2qy), bit 1 (2qx+1, 2qy), bit 2 (2qx, 2qy+1), bit 3 (2qx+1, 2qy+1)
+   * - 53:30
+     - depth
+     - unsigned 24-bit unorm
+   * - 62:54
+     - id
+     - id[8:0] of the primitive
+   * - 63
+     - end
+     - set on the primitive's last quad
+
+Rasterization
+-------------
+
+Every step is exact integer arithmetic, and ``>>>`` is an arithmetic shift (floor division by a power of two).
+
+1. Winding. The area is computed as below. If it is negative, vertices 1 and 2 are swapped for every later
+   step. A primitive of zero area has no coverage.
+
+   ::
+
+      area = (X1 - X0) * (Y2 - Y0) - (Y1 - Y0) * (X2 - X0)
+
+2. Box. The unclipped box of pixel centres is computed as below, and ``by0``, ``by1`` likewise from Y.
+   ``bx0`` is the smallest pixel whose centre is at or right of the leftmost vertex, and ``bx1`` the largest
+   whose centre is at or left of the rightmost one.
+
+   ::
+
+      bx0 = (min(X0, X1, X2) + 127) >>> 8
+      bx1 = (max(X0, X1, X2) - 128) >>> 8
+
+3. Contract. With ``span_x = (bx1 >>> 1) - (bx0 >>> 1) + 1`` and ``span_y`` likewise, a primitive with
+   ``span_x > 4`` or ``span_y > 4`` is out of contract. It yields one null token, counts as culled and sets
+   the sticky contract error. This test comes before every other outcome, zero area included.
+
+4. Clip. The box is clipped to the active scissor (inclusive pixels). If ``cx0 > cx1`` or ``cy0 > cy1``, or
+   the area is zero, the primitive yields one null token and no block is tested.
+
+   ::
+
+      cx0 = max(bx0, x_min)    cx1 = min(bx1, x_max)
+      cy0 = max(by0, y_min)    cy1 = min(by1, y_max)
+
+5. Blocks. With ``qx0 = cx0 >> 1``, ``qx1 = cx1 >> 1`` and likewise in y, blocks have their upper-left quad
+   at ``(qx0 + 2i, qy0 + 2j)``. ``i`` takes the value 1 only if ``qx1 >= qx0 + 2``, and ``j`` likewise. Blocks
+   go in raster order (``j`` outer, ``i`` inner). Within a block the quads go ``(bx, by)``, ``(bx+1, by)``,
+   ``(bx, by+1)``, ``(bx+1, by+1)``, and a quad with ``qx > qx1`` or ``qy > qy1`` is never emitted.
+
+6. Coverage. A pixel is covered when it is inside all three edges and inside the clipped box. Edge k runs
+   from ``va`` to ``vb`` for the pairs (v0, v1), (v1, v2), (v2, v0), after the winding swap. A pixel is
+   inside an edge when ``E > 0``, or when ``E == 0`` and the edge is top-left. An edge is top-left when
+   ``YB - YA < 0``, or when ``YB - YA == 0`` and ``XB - XA > 0``.
+
+   ::
+
+      E(P) = (XB - XA) * (PY - YA) - (YB - YA) * (PX - XA)
+
+7. Depth. At each emitted quad's upper-left pixel (``px = 2 * qx``, ``py = 2 * qy``) the exact value ``Z``,
+   in units of 2^-25, is rounded to nearest with ties up and clamped to the 24-bit unorm range.
+
+   ::
+
+      Z     = A * (2 * px + 1) + B * (2 * py + 1) + 2 * C
+      depth = clamp((Z + 1) >>> 1, 0, 2^24 - 1)
+
+8. Output. The non-empty quads (mask not zero) leave in block order and then quad order, each with id[8:0],
+   and the last one has ``end`` set. A primitive without a non-empty quad yields one null token (valid, end
+   and null set), which never leaves the block. The culled count is the number of primitives that yielded a
+   null token.
+
+Widths
+------
+
+The 4x4-quad contract bounds every value that reaches an unmasked pixel. The leftmost vertex lies right of the centre
+of pixel ``bx0 - 1``, so ``min(X) >= 256 * bx0 - 127``. Likewise ``max(X) <= 256 * bx1 + 383``. A span of four
+quads allows ``bx1 - bx0 <= 7`` (an even ``bx0``), so the vertex spread on an axis is at most
+``7 * 256 + 510 = 2302`` units, just under 9 pixels. For example, vertices at x = 1.50390625 and
+x = 10.49609375 give ``bx0 = 2`` and ``bx1 = 9`` and are within the contract. Every unmasked pixel centre lies
+in ``[256 * bx0 + 128, 256 * bx1 + 128]``, so its offset from any vertex is at most ``7 * 256 + 255 = 2047``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - largest magnitude within the contract
+     - signed bits
+   * - vertex coordinate
+     - 2^23
+     - 24
+   * - box bounds ``bx0``, ``bx1``, ``by0``, ``by1``
+     - 2^15
+     - 17
+   * - vertex difference ``XB - XA``
+     - 2302
+     - 13
+   * - centre offset ``PX - XA``
+     - 2047
+     - 12
+   * - one product of ``E``
+     - 2302 * 2047 = 4,712,194
+     - 24
+   * - edge value ``E``
+     - 9,424,388
+     - 25, carried in 28
+   * - step of ``E`` per pixel (256 times a difference)
+     - 589,312
+     - 21
+   * - area (sign and zero only)
+     - 2 * 2302^2 = 10,598,408
+     - 25
+   * - ``Z``
+     - 2^47
+     - 48
+
+Edge values are carried in 28 bits, three bits above the 25 that the bound needs. The block test evaluates a
+whole block, so pixels outside the clipped box (one column or row before ``cx0`` or ``cy0``, and those beyond
+``cx1`` or ``cy1``) are evaluated too. Their results are masked, and their values may wrap, because
+two's-complement addition gives the exact value modulo 2^28 at every unmasked pixel. For an out-of-contract
+primitive the narrowed differences are wrong, which does no harm because such a primitive yields a null token
+without a block test.
+
+Depth arithmetic
+----------------
+
+``A`` and ``B`` are 32-bit signed values, and ``2 * px + 1`` is at most 32,765 at a quad's upper-left pixel,
+so each product fits 47 signed bits. ``Z`` lies between ``-2^47`` and ``2^47 - 2^16`` and fits 48 signed bits
+exactly. Setup computes ``Z`` at the clipped box's origin quad (``px = 2 * qx0``, ``py = 2 * qy0``) with two
+multiplies. The block test steps it by ``4 * A`` per quad in x and ``4 * B`` per quad in y, at most three steps
+on each axis. The step is exact in 48 bits, and the values of quads that are not emitted may wrap.
+
+Rounding and clamping work on ``W = Z + 1`` (48 bits), whose bits 47 to 1 are ``(Z + 1) >>> 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - depth
+   * - ``W[47]`` set (negative)
+     - 0
+   * - ``W[47]`` clear and any of ``W[46:25]`` set
+     - ``2^24 - 1``
+   * - ``W[47:25]`` all clear
+     - ``W[24:1]``
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - place
+     - contents
+   * - ``rast_top``
+     - top
+     - ports, reset synchronizers, tiles, SRAMs and the units below
+   * - ``rast_input``
+     - top, west
+     - west input register, ``prim_ready``, buffer pointers, read register
+   * - ``rast_sram_2p``
+     - top, west
+     - wrapper of one ``fakeregfile_128x64``, both clock pins on ``clk``
+   * - ``rast_dispatch``
+     - top, west
+     - lane choice, credit counters, bus register
+   * - ``rast_merge``
+     - top, centre column
+     - merge pointer, choice register, output register, output credits
+   * - ``rast_output``
+     - top, east
+     - output FIFO and port register
+   * - ``rast_ring``
+     - top, centre column
+     - ring station, shadow registers, commit and snapshot handshakes, active configuration, status bits
+   * - ``rast_counters``
+     - top, centre column
+     - event counters and snapshot register
+   * - ``rast_sync``
+     - top
+     - two-flop synchronizer of a level
+   * - ``rast_reset_sync``
+     - top
+     - two-flop reset synchronizer, bypassed by ``test_mode``
+   * - ``rast_lane``
+     - tile
+     - one lane
+   * - ``rast_lane_input``
+     - tile
+     - two-entry input queue and ``bus_credit``
+   * - ``rast_setup``
+     - tile
+     - box, contract test, clip, edge and depth origins (three stages)
+   * - ``rast_block_test``
+     - tile
+     - block stepping, 48 edge tests, column and row masks (two stages)
+   * - ``rast_depth``
+     - tile
+     - depth stepping, rounding and clamp
+   * - ``rast_quad_queue``
+     - tile
+     - eight-entry quad queue, head flags, registered head data
+   * - ``rast_clock_gate``
+     - tile
+     - wrapper of ``ICGx1_ASAP7_75t_R`` (pins CLK, ENA, SE, GCLK)
+
+Input buffer
+------------
+
+Record n (counted from reset) goes to bank ``n mod 2`` at row ``(n / 2) mod 128``. A bank is four macros side
+by side, and macro m holds bits ``64m+63:64m`` of the record. A beat of one record is stored without a gap,
+and two records are read per clock whenever both banks hold one. A row is read at the earliest one clock
+after its write. The write address of a bank equals its read address only when the bank is empty (no read is
+issued) or full (no write can arrive), so a row is never written and read in one clock.
+
+Lane
+----
+
+Setup computes the box at full width, applies the contract test and clips the box to the scissor. The edge
+tests of a block use per-pixel offsets prepared in setup, so each is one addition and a sign test. Each
+pixel's result is ANDed with a column mask and a row mask made from the clipped box, so the scissor holds per
+pixel and not only per quad.
+
+The quad queue is a circular buffer of eight 64-bit entries with valid, end and null flags, so a pop moves
+only the read pointer and the occupancy. A block's quads enter the queue when ``8 - occupancy + pops`` (the
+room left after this clock's pops) is at least the number of entries the block needs. Otherwise the block
+waits in the last block-test stage and the earlier stages stall. A null token takes one entry.
+
+The tile shows the flags of the four oldest visible entries (index 0 oldest) straight from the queue
+registers through the read-pointer multiplexer. Entry i is visible only when entries 0 to i-1 are. The
+newest entry of an open primitive is held back until the next block pushes quads or the primitive ends, and
+in the second case it is shown with ``end`` set. In the following clock ``head_data`` carries the data of the
+entries that the flags showed, from a registered copy.
+
+Merge
+-----
+
+The merge pointer names the lane that holds the oldest open primitive. Each clock the merge takes from that
+lane the visible entries up to and including the first end flag, at most as many quads as free slots remain.
+If it reached an end flag, it moves on to the next enabled lane and continues there. A null token ends its
+primitive without using a slot. The merge fills at most four slots, ends at most four primitives and visits a
+lane at most once per clock, and it fills a beat only while it holds an output credit. It sends each lane a
+one-hot pop count in the same clock. Only the flags enter this choice, and the choice with the pointer update
+forms one loop from the tiles' queue registers through the top and back into the queue pointers (see
+Timing). The choice (lane and entry for each slot) is registered, and in the next clock it selects the
+tiles' ``head_data`` into the merge output register, so the data path is outside the loop.
+
+Register ring and configuration
+-------------------------------
+
+The station serves ring packets, holds the shadow registers and the counter read registers on ``ring_clk``,
+and runs the commit and snapshot handshakes with the core. The core side holds the active configuration
+(scissor and lane mask), the contract and mask errors and the counters. A commit loads the active
+configuration from the shadows only with the block empty, which means the west input register and the
+buffer, the bus register, every lane, the merge and the output FIFO. The station's rules and the register
+map are in *Kilcullen-RAST interface*.
+
+Timing
+======
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - drives
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - every core register, the SRAM clock pins, the tile clock pins
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - the ring station, the shadows and the ring side of the crossings
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift with both clocks at 100 MHz
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5% on-chip variation early and
+late on cells and nets. Clock uncertainty is 30 ps for setup and 10 ps for hold. Power and static IR drop are
+taken at the typical corner (0.70 V, 25 C).
+
+``clk`` enters on the south edge in the middle of the centre column, and its tree is rooted there. The tile
+clock pins face the centre column. Each tile gates its own clock with one ``rast_clock_gate`` at the root of
+its tree. The gate is enabled by ``cfg_lane_enable`` or by the tile's own reset, and its test enable is
+``scan_en``. A disabled lane still sees a core reset, because the reset restores the mask to 0xff.
+``ring_clk`` enters on the west edge and is routed to the station in the centre column.
+
+Port budgets count from the mean clock arrival at the registers. The budgets of every top and tile port are
+in *Kilcullen-RAST interface*. Flat timing of the whole top confirms the tile budgets.
+
+Merge loop
+----------
+
+The merge choice and pointer update form a one-cycle loop that crosses the tile boundary twice. Its budget is
+split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the loop
+     - budget (ps)
+   * - tile, clock to the flag pins through the read-pointer multiplexer
+     - 150
+   * - top, wires both ways and the choice logic
+     - 550
+   * - tile, one-hot pop pin to queue pointer, occupancy and write enables, with setup and uncertainty
+     - 300
+   * - total
+     - 1000
+
+Lanes 2 to 5 abut the centre column, and the flag pins of lanes 0, 1, 6 and 7 lie about 100 um from the
+merge. The loop's cells may be SLVT on both levels, about a thousand cells per tile. The data path has a
+whole clock (head data leave the tile within 100 ps and have 900 ps to the merge output register).
+
+The other tile budgets follow from the same floorplan. The bus register sits in the west region and the
+farthest bus pins (lanes 6 and 7) are about 370 um away, so the bus gets 600 ps in the top with repeaters on
+M6 and 400 ps in the tile for the take multiplexer into the input queue. A credit leaves the tile within
+300 ps and is registered where it arrives, so it has 700 ps of wire.
+
+Resets
+------
+
+Each raw reset enters a two-flop synchronizer (``rast_reset_sync``) in its own clock domain. The
+synchronized reset asserts after the second edge that samples the pin low and releases after the second edge
+that samples it high. ``test_mode`` bypasses both synchronizers, so the reset comes straight from the pin, and
+changes nothing else. Every register has a synchronous reset or none (data registers need none), because no
+ASAP7 scan flop has an asynchronous reset. The tile registers the synchronized core reset once at its
+boundary, so tile logic enters and leaves reset one clock after the top's.
+
+``rst_n`` must stay low for at least 8 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - core (``rst_n``)
+     - input buffer, dispatch and credits, every lane, merge, output FIFO, counters, active configuration
+       (whole surface, mask 0xff), contract and mask errors, commit acknowledge and commit request
+       synchronizer
+     - snapshot register, snapshot acknowledge and its request synchronizer, everything on ``ring_clk``
+   * - ring (``ring_rst_n``)
+     - station output, commit and snapshot requests (first cycle), shadows (one ring clock later),
+       counter read registers, ring-side synchronizers
+     - everything on ``clk``
+
+What each reset alone does at the ports is specified in *Kilcullen-RAST interface*.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - commit request
+     - ``ring_clk``
+     - ``clk``
+     - ``rast_sync``, cleared by the core reset
+   * - snapshot request
+     - ``ring_clk``
+     - ``clk``
+     - ``rast_sync``, not reset
+   * - commit and snapshot acknowledges
+     - ``clk``
+     - ``ring_clk``
+     - ``rast_sync``
+   * - contract error, mask error
+     - ``clk``
+     - ``ring_clk``
+     - ``rast_sync``, two independent levels
+   * - shadows to active configuration
+     - ``ring_clk``
+     - ``clk``
+     - held data, qualified by the synchronized commit request
+   * - snapshot register to counter read registers
+     - ``clk``
+     - ``ring_clk``
+     - held data, qualified by the synchronized snapshot acknowledge
+
+The held data have long settling windows. A shadow is written at least one ring clock (10 ns) before the
+commit request rises, because each packet carries one register. It stays still until the handshake ends,
+because writes to the shadows are refused while a commit is pending. When a ring reset withdraws the
+request, the core stops loading within three ``clk`` cycles, at least 7 ns before the shadows clear. The
+snapshot register is loaded in the clock in which the acknowledge rises and is captured at least two ring
+clocks (20 ns) later, and it changes only at the next snapshot. The data paths of both crossings are
+therefore bounded by a maximum delay of one ``clk`` period (1.0 ns) with no hold check, and so are the paths
+into the first flop of each synchronizer.
+
+Floorplan
+=========
+
+Tile outline
+------------
+
+The tile is square, and one master serves all eight instances. Its core is sized so that the synthesized
+cell area fills 58% of it. The planning figure below is replaced by the first synthesis, and the tile and top
+outlines are fixed from it at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - planning figure
+     - first synthesis
+   * - cells
+     - 26,000
+     - pending
+   * - mean cell area
+     - 0.14 um²
+     - pending
+   * - cell area
+     - 3,640 um²
+     - pending
+   * - core area at 58%
+     - 6,276 um²
+     - pending
+   * - core side
+     - 79.2 um
+     - pending
+   * - tile outline
+     - 80 um square
+     - pending
+
+A sixth of the planned cells are scan flops of 0.36 um², about 1,580 um² of the cell area. The outline is the
+core side rounded up to a whole micron, with the core inset 0.4 um on each side.
+
+The bus, credit and scan pins are on the tile's south edge and face the spine in every orientation. The
+clock, reset, configuration, head and pop pins are on the east edge and face the centre column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge (tile placed N)
+     - faces
+     - ports
+     - pins
+     - fit
+   * - south
+     - spine
+     - ``bus_data``, ``bus_take``, ``bus_credit``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 521
+     - every second M5 track gives 833 places on 80 um
+   * - east
+     - centre column
+     - ``clk``, ``rst_n``, ``cfg_*``, ``head_*``
+     - 333
+     - every second M4 track gives 833 places on 80 um
+
+Top outline
+-----------
+
+The top is two rows of four tiles with a horizontal spine between them. The west-east width is 2.4 times the
+height. Coordinates below are in the core, from its south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - width (um)
+     - contents
+   * - west
+     - 0 to 40
+     - 40
+     - bank 0 SRAM column (pins facing east), buffer logic, dispatch and bus register, bank 1 SRAM column
+       (pins facing west)
+   * - tile column 0
+     - 40 to 120
+     - 80
+     - lane 0 (north), lane 1 (south)
+   * - channel
+     - 120 to 130
+     - 10
+     - repeaters only
+   * - tile column 1
+     - 130 to 210
+     - 80
+     - lanes 2 and 3
+   * - centre column
+     - 210 to 235
+     - 25
+     - merge, ring station, configuration, counters, reset synchronizers, clock entry
+   * - tile column 2
+     - 235 to 315
+     - 80
+     - lanes 4 and 5
+   * - channel
+     - 315 to 325
+     - 10
+     - repeaters only
+   * - tile column 3
+     - 325 to 405
+     - 80
+     - lanes 6 and 7
+   * - east
+     - 405 to 413
+     - 8
+     - output FIFO
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - y (um)
+     - height (um)
+   * - south tile row
+     - 0 to 80
+     - 80
+   * - spine
+     - 80 to 90
+     - 10
+   * - north tile row
+     - 90 to 170
+     - 80
+
+The regions need a core of 413 um by 170 um. The height rounds up to 630 rows of 0.27 um (170.1 um), and
+margins of four rows (1.08 um) on each side give a die 172.26 um high and, at 2.4 to 1, 413.4 um wide. That
+leaves 411.3 um of core width, 1.7 um short of the regions. The core height therefore grows by three rows to
+633 rows (170.91 um), which gives a die of 415.4 um by 173.07 um with 413.2 um of core width. These figures
+follow the planning tile of 80 um and are recomputed from the first synthesis.
+
+The north-west tiles are placed N, the south-west FS, the north-east FN and the south-east S, so that every
+tile's bus pins face the spine and its head pins face the centre column. The eight SRAMs stand in two
+columns of four in the west region, two macros above and two below the spine, with a 1.08 um halo. Each
+column holds one bank (four 8.36 um by 33.6 um macros). Between the columns about 19 um remain for the
+buffer logic.
+
+A 10 um spine has only about 400 routable horizontal tracks on M2, M4 and M6, fewer than the 536 bus, take
+and credit wires. The bus therefore runs on M6 over each tile row beside the spine, where a tile row offers
+1,250 M6 tracks, and the spine holds only pin taps and repeaters. The tiles use M1 to M5, so M6 and M7 above
+them are free for the top apart from the power connections.
+
+The planned top logic (18,000 cells, about 2,520 um²) has about 17,000 um² of core outside the tiles and
+SRAMs. The densest region is the east one, whose 1,367 um² hold the 1,300 flops of the five-beat FIFO (about
+470 um²) and their multiplexers, roughly half full.
+
+Power
+=====
+
+The tile's grid uses M1 rails and M2, M3 and M5 straps, with its supply pins on M5. The top uses M5 to M7
+in its own regions and M8 and M9 for power, and reaches the tiles' M5 pins through a macro grid. Each SRAM
+is taken at 3 mW, 24 mW for the eight.
+
+The static drop limit of 3% per rail is shared between the levels, because their drops add. The tile is
+allowed 1% (7 mV at 0.70 V) and the top 2% (14 mV). The top is fed at bump sites on a 50 um pitch for each
+rail, never over every strap, which gives 8 columns by 3 rows (24 sites per rail) on the 415.4 um by
+173.07 um die. The power and drop figures come from the workload run on the final netlist.
+
+A disabled lane's clock is gated at the root of its tree.
+
+Threshold voltages
+------------------
+
+Synthesis and repair use RVT and LVT cells. SLVT is allowed only in timing repair, where the merge loop may
+take about a thousand SLVT cells per tile. After routing, a recovery step swaps cells to RVT in order of
+slack and re-times every corner.
+
+A project script counts the mix of each level before and after recovery. It counts the standard-cell
+instances of that level (the tile's own cells, or the top's own cells without the tiles' contents) and leaves
+out fill, tap and decap cells and macros. A cell's class is the suffix of its master (``_R``, ``_L``,
+``_SL``). The script reports the count and leakage of each class with the setup and hold slack of the same
+database, and fails when SLVT exceeds 25% or, after recovery, RVT is below 35%. The final database must meet
+both with setup and hold met at every corner.
+
+Test
+====
+
+Scan
+----
+
+Scan chains stay within one clock domain. Each tile has two chains on ``clk``. The top has four chains on
+``clk`` and one on ``ring_clk``, and wires the sixteen tile chains to its own ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - ``scan_in`` and ``scan_out`` bit
+   * - tile t, chain j (t = 0 to 7, j = 0 or 1)
+     - ``clk``
+     - 2t + j
+   * - top core chains 0 to 3
+     - ``clk``
+     - 16 to 19
+   * - top ring chain
+     - ``ring_clk``
+     - 20
+
+At the planning size a tile holds about 4,300 scan flops, about 2,200 per chain, which take 22 us to load
+at 100 MHz. ``scan_out`` of the top and of the tile is tied low in the RTL until scan insertion. The clock
+gates take ``scan_en`` as their test enable, so every gated clock runs during shift.
+
+Verification
+------------
+
+The self-checking testbench drives the top from test vectors that the model writes into ``tests/cases``. Each
+run compares every quad record with the model and the counters after each snapshot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+     - figure
+   * - ``smoke``
+     - single pixels, fill-rule cases, both windings, slivers, depth ties and clamps
+     -
+   * - ``random``
+     - random primitives with random back-pressure and gaps
+     -
+   * - ``workload``
+     - sustained primitives of two quads or fewer on average, and the activity for power
+     - ``bench_prims_per_clock`` at least 2.0
+   * - ``quads``
+     - fully and partly covered 4x4-quad boxes
+     - ``bench_quads_per_clock`` at least 4.0
+   * - ``latency``
+     - an idle block and one primitive at a time, including a first quad followed by three empty blocks
+     - ``bench_latency_cycles`` at most 18
+   * - ``scissor``
+     - odd and even bounds on both axes, primitives outside the scissor on each side
+     -
+   * - ``masks``
+     - lane masks with one lane, with lanes removed under the pointers, and of zero
+     -
+   * - ``contract``
+     - out-of-contract, zero-area and empty-box primitives in traffic
+     -
+   * - ``core_reset``
+     - core reset in traffic, with a beat offered in reset and right after it
+     -
+   * - ``ring``
+     - ring traffic, ring reset, writes during a pending commit
+     -
+   * - ``backpressure``
+     - large primitives behind a stalled east port
+     -
+
+Beside the testbench, a scan shift simulation passes a pattern through every chain, a four-state simulation
+checks that no control output is unknown after reset, and flat timing of the top checks the tile budgets
+across the boundary.
