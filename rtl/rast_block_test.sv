@@ -1,0 +1,205 @@
+module rast_block_test #(
+  parameter int PIXELS_PER_CLOCK = 16
+) (
+  input  logic                                   clk,
+  input  logic                                   reset,
+  input  logic                                   primitive_valid,
+  output logic                                   primitive_ready,
+  input  logic [2:0][15:0]                       edge_origin,
+  input  logic [2:0][PIXELS_PER_CLOCK-1:0][15:0] edge_offset,
+  input  logic [2:0][2:0][15:0]                  edge_step,
+  input  logic                                   reversed,
+  input  logic [7:0]                             column_mask,
+  input  logic [7:0]                             row_mask,
+  input  logic                                   two_columns,
+  input  logic                                   two_rows,
+  input  logic [12:0]                            quad_x,
+  input  logic [12:0]                            quad_y,
+  input  logic [8:0]                             id,
+  input  logic [48:0]                            depth_origin,
+  input  logic [2:0][35:0]                       depth_step,
+  input  logic [1:0][35:0]                       depth_column,
+  input  logic [1:0][35:0]                       depth_row,
+  input  logic                                   block_ready,
+  output logic                                   block_valid,
+  output logic                                   block_last,
+  output logic [PIXELS_PER_CLOCK/4:0]            block_count,
+  output logic [8:0]                             block_id,
+  output logic [12:0]                            block_x,
+  output logic [12:0]                            block_y,
+  output logic [PIXELS_PER_CLOCK/4-1:0][3:0]     block_mask,
+  output logic [PIXELS_PER_CLOCK/4-1:0][23:0]    block_depth
+);
+
+  localparam int QUAD_ROWS = PIXELS_PER_CLOCK / 8;
+  localparam int QUADS = 2 * QUAD_ROWS;
+  localparam int PIXEL_ROWS = 2 * QUAD_ROWS;
+  localparam int PASSES = 2 / QUAD_ROWS;
+
+  // primitive register, loaded at the end of setup and walked one pass per clock
+
+  logic                                   active;
+  logic [2:0][15:0]                       base;
+  logic [2:0][PIXELS_PER_CLOCK-1:0][15:0] offset;
+  logic [2:0][2:0][15:0]                  step;
+  logic                                   inverted;
+  logic [7:0]                             columns;
+  logic [7:0]                             rows;
+  logic                                   wide;
+  logic                                   tall;
+  logic [12:0]                            origin_x;
+  logic [12:0]                            origin_y;
+  logic [8:0]                             primitive_id;
+  logic                                   column;
+  logic                                   row;
+  logic                                   pass;
+  logic                                   last_pass;
+  logic                                   last;
+  logic                                   issue;
+  logic                                   load;
+  logic [2:0]                             step_select;
+  logic [15:0]                            chosen_step [3];
+
+  assign last_pass = (PASSES == 1) | pass;
+  assign last = last_pass & (column | !wide) & (row | !tall);
+  assign issue = active & block_ready;
+  assign primitive_ready = !active | (block_ready & last);
+  assign load = primitive_valid & primitive_ready;
+
+  // vertical, across to the right block, back to the next block row
+  assign step_select[1] = last_pass & wide & !column;
+  assign step_select[2] = last_pass & column;
+  assign step_select[0] = !step_select[1] & !step_select[2];
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      active <= 1'b0;
+    else if (load)
+      active <= 1'b1;
+    else if (issue & last)
+      active <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      offset <= edge_offset;
+      step <= edge_step;
+      inverted <= reversed;
+      columns <= column_mask;
+      rows <= row_mask;
+      wide <= two_columns;
+      tall <= two_rows;
+      origin_x <= quad_x;
+      origin_y <= quad_y;
+      primitive_id <= id;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      chosen_step[k] = '0;
+      for (int s = 0; s < 3; s++)
+        chosen_step[k] = chosen_step[k] | (step[k][s] & {16{step_select[s]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      base <= edge_origin;
+      column <= 1'b0;
+      row <= 1'b0;
+      pass <= 1'b0;
+    end else if (issue & !last) begin
+      for (int k = 0; k < 3; k++)
+        base[k] <= base[k] + chosen_step[k];
+      column <= step_select[1] | (column & !last_pass);
+      row <= row | step_select[2] | (step_select[0] & last_pass);
+      pass <= (PASSES == 2) & !last_pass;
+    end
+  end
+
+  // edge tests: one addition and a sign per pixel and edge
+
+  logic [PIXELS_PER_CLOCK-1:0] interior [3];
+  logic [15:0]                 value [3][PIXELS_PER_CLOCK];
+  logic [3:0]                  column_window;
+  logic [PIXEL_ROWS-1:0]       row_window;
+  logic [2:0]                  row_start;
+  logic [PIXELS_PER_CLOCK-1:0] covered;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      for (int p = 0; p < PIXELS_PER_CLOCK; p++)
+        value[k][p] = base[k] + offset[k][p];
+      for (int p = 0; p < PIXELS_PER_CLOCK; p++)
+        interior[k][p] = !(value[k][p][15] ^ inverted);
+    end
+  end
+
+  // column and row masks of the clipped box
+  assign column_window = column ? columns[7:4] : columns[3:0];
+  assign row_start = (PASSES == 2) ? {row, pass, 1'b0} : {row, 2'b00};
+  assign row_window = rows[row_start +: PIXEL_ROWS];
+
+  always_comb begin
+    for (int p = 0; p < PIXELS_PER_CLOCK; p++)
+      covered[p] = interior[0][p] & interior[1][p] & interior[2][p] & column_window[p%4] & row_window[p/4];
+  end
+
+  // depth per quad
+
+  logic [QUADS-1:0][23:0] depth;
+
+  rast_depth #(
+    .QUAD_ROWS (QUAD_ROWS)
+  ) depth_walk (
+    .clk         (clk),
+    .load        (load),
+    .advance     (issue & !last),
+    .step_select (step_select),
+    .origin      (depth_origin),
+    .step        (depth_step),
+    .column_offset (depth_column),
+    .row_offset    (depth_row),
+    .depth       (depth)
+  );
+
+  // non-empty quads, counted one-hot for the queue
+
+  logic [QUADS-1:0][3:0] mask;
+  logic [QUADS:0]        count;
+
+  always_comb begin
+    count = '0;
+    count[0] = 1'b1;
+    for (int q = 0; q < QUADS; q++) begin
+      mask[q] = {covered[2*(q%2)+8*(q/2)+5], covered[2*(q%2)+8*(q/2)+4], covered[2*(q%2)+8*(q/2)+1], covered[2*(q%2)+8*(q/2)]};
+      if (|mask[q])
+        count = count << 1;
+    end
+  end
+
+  // block register
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      block_valid <= 1'b0;
+    else if (block_ready)
+      block_valid <= active;
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_ready) begin
+      block_last <= last;
+      block_count <= count;
+      block_id <= primitive_id;
+      block_x <= origin_x + {11'd0, column, 1'b0};
+      block_y <= origin_y + {11'd0, row, pass};
+      for (int q = 0; q < QUADS; q++) begin
+        block_mask[q] <= mask[q];
+        block_depth[q] <= depth[q];
+      end
+    end
+  end
+
+endmodule

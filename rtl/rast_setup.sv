@@ -1,0 +1,453 @@
+module rast_setup #(
+  parameter int PIXELS_PER_CLOCK = 16
+) (
+  input  logic                                   clk,
+  input  logic                                   reset,
+  input  logic                                   record_valid,
+  input  logic [248:0]                           record,
+  output logic                                   record_ready,
+  input  logic [13:0]                            scissor_x_min,
+  input  logic [13:0]                            scissor_x_max,
+  input  logic [13:0]                            scissor_y_min,
+  input  logic [13:0]                            scissor_y_max,
+  output logic                                   primitive_valid,
+  input  logic                                   primitive_ready,
+  output logic [2:0][15:0]                       edge_origin,
+  output logic [2:0][PIXELS_PER_CLOCK-1:0][15:0] edge_offset,
+  output logic [2:0][2:0][15:0]                  edge_step,
+  output logic                                   reversed,
+  output logic [7:0]                             column_mask,
+  output logic [7:0]                             row_mask,
+  output logic                                   two_columns,
+  output logic                                   two_rows,
+  output logic [12:0]                            quad_x,
+  output logic [12:0]                            quad_y,
+  output logic [8:0]                             id,
+  output logic [48:0]                            depth_origin,
+  output logic [2:0][35:0]                       depth_step,
+  output logic [1:0][35:0]                       depth_column,
+  output logic [1:0][35:0]                       depth_row,
+  output logic                                   contract_error
+);
+
+  localparam int PIXEL_ROWS = PIXELS_PER_CLOCK / 4;
+  localparam int PASSES = 16 / PIXELS_PER_CLOCK;
+  localparam int ROW_SHIFT = (PIXEL_ROWS == 4) ? 2 : 1;
+
+  // stage 1: bounding box at full width, vertex differences
+
+  logic signed [23:0] vertex_x [3];
+  logic signed [23:0] vertex_y [3];
+  logic               x_less_01;
+  logic               x_less_02;
+  logic               x_less_12;
+  logic               y_less_01;
+  logic               y_less_02;
+  logic               y_less_12;
+  logic signed [23:0] x_min;
+  logic signed [23:0] x_max;
+  logic signed [23:0] y_min;
+  logic signed [23:0] y_max;
+  logic signed [16:0] box_x0;
+  logic signed [16:0] box_x1;
+  logic signed [16:0] box_y0;
+  logic signed [16:0] box_y1;
+  logic [33:0]        plane_sum;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      vertex_x[k] = record[48*k +: 24];
+      vertex_y[k] = record[48*k+24 +: 24];
+    end
+  end
+
+  assign x_less_01 = vertex_x[0] < vertex_x[1];
+  assign x_less_02 = vertex_x[0] < vertex_x[2];
+  assign x_less_12 = vertex_x[1] < vertex_x[2];
+  assign y_less_01 = vertex_y[0] < vertex_y[1];
+  assign y_less_02 = vertex_y[0] < vertex_y[2];
+  assign y_less_12 = vertex_y[1] < vertex_y[2];
+
+  assign x_min = (x_less_01 & x_less_02) ? vertex_x[0] : (!x_less_01 & x_less_12) ? vertex_x[1] : vertex_x[2];
+  assign x_max = (!x_less_01 & !x_less_02) ? vertex_x[0] : (x_less_01 & !x_less_12) ? vertex_x[1] : vertex_x[2];
+  assign y_min = (y_less_01 & y_less_02) ? vertex_y[0] : (!y_less_01 & y_less_12) ? vertex_y[1] : vertex_y[2];
+  assign y_max = (!y_less_01 & !y_less_02) ? vertex_y[0] : (y_less_01 & !y_less_12) ? vertex_y[1] : vertex_y[2];
+
+  // first and last pixel centre inside the extent
+  assign box_x0 = 17'((25'(x_min) + 25'sd127) >>> 8);
+  assign box_x1 = 17'((25'(x_max) - 25'sd128) >>> 8);
+  assign box_y0 = 17'((25'(y_min) + 25'sd127) >>> 8);
+  assign box_y1 = 17'((25'(y_max) - 25'sd128) >>> 8);
+
+  // A + B + 2C + 1, the origin terms of the depth and its rounding
+  assign plane_sum = 34'($signed(record[175:144])) + 34'($signed(record[207:176])) + 34'($signed({record[239:208], 1'b1}));
+
+  logic                      s1_valid;
+  logic                      s1_ready;
+  logic signed [16:0]        s1_box_x0;
+  logic signed [16:0]        s1_box_x1;
+  logic signed [16:0]        s1_box_y0;
+  logic signed [16:0]        s1_box_y1;
+  logic signed [12:0]        s1_edge_x [3];
+  logic signed [12:0]        s1_edge_y [3];
+  logic [12:0]               s1_offset_x [3];
+  logic [12:0]               s1_offset_y [3];
+  logic [31:0]               s1_plane_a;
+  logic [31:0]               s1_plane_b;
+  logic [33:0]               s1_plane_sum;
+  logic [8:0]                s1_id;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      s1_valid <= 1'b0;
+    else if (s1_ready)
+      s1_valid <= record_valid;
+  end
+
+  // differences modulo 2^13 are exact inside the contract
+  always_ff @(posedge clk) begin
+    if (s1_ready) begin
+      s1_box_x0 <= box_x0;
+      s1_box_x1 <= box_x1;
+      s1_box_y0 <= box_y0;
+      s1_box_y1 <= box_y1;
+      for (int k = 0; k < 3; k++) begin
+        s1_edge_x[k] <= vertex_x[(k+1)%3][12:0] - vertex_x[k][12:0];
+        s1_edge_y[k] <= vertex_y[(k+1)%3][12:0] - vertex_y[k][12:0];
+        s1_offset_x[k] <= 13'd128 - vertex_x[k][12:0];
+        s1_offset_y[k] <= 13'd128 - vertex_y[k][12:0];
+      end
+      s1_plane_a <= record[175:144];
+      s1_plane_b <= record[207:176];
+      s1_plane_sum <= plane_sum;
+      s1_id <= record[248:240];
+    end
+  end
+
+  // stage 2: contract check, scissor clip, products at the unclipped origin quad
+  // The products start from registers here and end in carry-save form, so that no stage holds a
+  // whole multiplier. Stage 3 adds the rows and moves the origin to the clipped box.
+
+  logic signed [16:0] span_x;
+  logic signed [16:0] span_y;
+  logic               wide;
+  logic signed [16:0] clip_x_min;
+  logic signed [16:0] clip_x_max;
+  logic signed [16:0] clip_y_min;
+  logic signed [16:0] clip_y_max;
+  logic               empty;
+  logic [13:0]        first_x;
+  logic [2:0]         last_x;
+  logic [13:0]        first_y;
+  logic [2:0]         last_y;
+  logic [2:0]         last_column;
+  logic [2:0]         last_row;
+  logic               skip;
+  logic [7:0]         columns;
+  logic [7:0]         rows;
+  logic [13:0]        origin_x;
+  logic [13:0]        origin_y;
+
+  assign span_x = 17'({s1_box_x1[16], s1_box_x1[16:1]}) - 17'({s1_box_x0[16], s1_box_x0[16:1]});
+  assign span_y = 17'({s1_box_y1[16], s1_box_y1[16:1]}) - 17'({s1_box_y0[16], s1_box_y0[16:1]});
+  assign wide = (span_x > 17'sd3) | (span_y > 17'sd3);
+
+  assign clip_x_min = 17'(scissor_x_min);
+  assign clip_x_max = 17'(scissor_x_max);
+  assign clip_y_min = 17'(scissor_y_min);
+  assign clip_y_max = 17'(scissor_y_max);
+
+  // each pair compared on its own so that the empty test does not wait for the clip
+  assign empty = (s1_box_x0 > s1_box_x1) | (s1_box_x0 > clip_x_max) | (clip_x_min > s1_box_x1) | (clip_x_min > clip_x_max)
+               | (s1_box_y0 > s1_box_y1) | (s1_box_y0 > clip_y_max) | (clip_y_min > s1_box_y1) | (clip_y_min > clip_y_max);
+
+  assign first_x = (s1_box_x0 > clip_x_min) ? s1_box_x0[13:0] : scissor_x_min;
+  assign last_x = (s1_box_x1 < clip_x_max) ? s1_box_x1[2:0] : scissor_x_max[2:0];
+  assign first_y = (s1_box_y0 > clip_y_min) ? s1_box_y0[13:0] : scissor_y_min;
+  assign last_y = (s1_box_y1 < clip_y_max) ? s1_box_y1[2:0] : scissor_y_max[2:0];
+
+  assign last_column = last_x - {first_x[2:1], 1'b0};
+  assign last_row = last_y - {first_y[2:1], 1'b0};
+  assign skip = wide | empty;
+
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      columns[o] = !skip & (3'(o) >= {2'b00, first_x[0]}) & (3'(o) <= last_column);
+      rows[o] = !skip & (3'(o) >= {2'b00, first_y[0]}) & (3'(o) <= last_row);
+    end
+  end
+
+  // unclipped origin quad, at most three quads before the clipped one inside the contract
+  assign origin_x = s1_box_x0[14:1];
+  assign origin_y = s1_box_y0[14:1];
+
+  // radix-4 booth rows, two products a row set, one row of carry-in bits per product
+  function automatic logic [48:0] booth_row(input logic [48:0] multiplicand, input logic [2:0] bits, input logic negate);
+    logic one;
+    logic two;
+    logic [48:0] magnitude;
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & !bits[1] & !bits[0]) | (!bits[2] & bits[1] & bits[0]);
+    magnitude = ({49{one}} & multiplicand) | ({49{two}} & {multiplicand[47:0], 1'b0});
+    return magnitude ^ {49{bits[2] ^ negate}};
+  endfunction
+
+
+  // one level of 3:2 compression over the first count rows
+  function automatic logic [16:0][48:0] compress(input logic [16:0][48:0] row, input int count);
+    logic [16:0][48:0] result;
+    int groups;
+    result = '0;
+    groups = count / 3;
+    for (int g = 0; g < 5; g++) begin
+      if (g < groups) begin
+        result[2*g] = row[3*g] ^ row[3*g+1] ^ row[3*g+2];
+        result[2*g+1] = ((row[3*g] & row[3*g+1]) | (row[3*g] & row[3*g+2]) | (row[3*g+1] & row[3*g+2])) << 1;
+      end
+    end
+    for (int r = 0; r < 17; r++) begin
+      if ((r >= 3*groups) && (r < count))
+        result[r - groups] = row[r];
+    end
+    return result;
+  endfunction
+
+  logic [12:0]       to_origin_x [3];
+  logic [12:0]       to_origin_y [3];
+  logic [16:0][48:0] edge_rows [3];
+  logic [16:0][48:0] area_rows;
+  logic [16:0][48:0] depth_rows;
+  logic [14:0]       edge_digits_x [3];
+  logic [14:0]       edge_digits_y [3];
+  logic [14:0]       area_digits_x;
+  logic [14:0]       area_digits_y;
+  logic [14:0]       depth_digits_x;
+  logic [14:0]       depth_digits_y;
+  int                count;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      // pixel centre of the origin quad relative to the edge's first vertex, modulo 2^13
+      to_origin_x[k] = {s1_offset_x[k][12:9] + origin_x[3:0], s1_offset_x[k][8:0]};
+      to_origin_y[k] = {s1_offset_y[k][12:9] + origin_y[3:0], s1_offset_y[k][8:0]};
+
+      // E = ex (Py - Ya) - ey (Px - Xa), modulo 2^24
+      edge_digits_x[k] = {14'(s1_edge_x[k]), 1'b0};
+      edge_digits_y[k] = {14'(s1_edge_y[k]), 1'b0};
+      edge_rows[k] = '0;
+      for (int d = 0; d < 7; d++) begin
+        edge_rows[k][d] = booth_row(49'($signed(to_origin_y[k])), edge_digits_x[k][2*d +: 3], 1'b0) << (2*d);
+        edge_rows[k][7+d] = booth_row(49'($signed(to_origin_x[k])), edge_digits_y[k][2*d +: 3], 1'b1) << (2*d);
+        edge_rows[k][14][2*d] = edge_digits_x[k][2*d+2];
+        edge_rows[k][15][2*d] = !edge_digits_y[k][2*d+2];
+      end
+      count = 16;
+      for (int level = 0; level < 4; level++) begin
+        edge_rows[k] = compress(edge_rows[k], count);
+        count = 2 * (count / 3) + count % 3;
+      end
+    end
+
+    // twice the signed area, (x1 - x0)(y2 - y0) - (y1 - y0)(x2 - x0), modulo 2^24
+    area_digits_x = {14'(s1_edge_x[2]), 1'b0};
+    area_digits_y = {14'(s1_edge_y[2]), 1'b0};
+    area_rows = '0;
+    for (int d = 0; d < 7; d++) begin
+      area_rows[d] = booth_row(49'(s1_edge_y[0]), area_digits_x[2*d +: 3], 1'b0) << (2*d);
+      area_rows[7+d] = booth_row(49'(s1_edge_x[0]), area_digits_y[2*d +: 3], 1'b1) << (2*d);
+      area_rows[14][2*d] = area_digits_x[2*d+2];
+      area_rows[15][2*d] = !area_digits_y[2*d+2];
+    end
+    count = 16;
+    for (int level = 0; level < 5; level++) begin
+      area_rows = compress(area_rows, count);
+      count = 2 * (count / 3) + count % 3;
+    end
+
+    // Z + 1 = 4 (A qx + B qy) + A + B + 2C + 1 at the unclipped origin quad
+    depth_digits_x = {origin_x, 1'b0};
+    depth_digits_y = {origin_y, 1'b0};
+    depth_rows = '0;
+    for (int d = 0; d < 7; d++) begin
+      depth_rows[d] = booth_row(49'($signed(s1_plane_a)), depth_digits_x[2*d +: 3], 1'b0) << (2*d+2);
+      depth_rows[7+d] = booth_row(49'($signed(s1_plane_b)), depth_digits_y[2*d +: 3], 1'b0) << (2*d+2);
+      depth_rows[14][2*d+2] = depth_digits_x[2*d+2];
+      depth_rows[15][2*d+2] = depth_digits_y[2*d+2];
+    end
+    depth_rows[16] = 49'($signed(s1_plane_sum));
+    count = 17;
+    for (int level = 0; level < 5; level++) begin
+      depth_rows = compress(depth_rows, count);
+      count = 2 * (count / 3) + count % 3;
+    end
+  end
+
+  logic                      s2_valid;
+  logic                      s2_ready;
+  logic                      s2_wide;
+  logic [12:0]               s2_quad_x;
+  logic [12:0]               s2_quad_y;
+  logic [1:0]                s2_shift_x;
+  logic [1:0]                s2_shift_y;
+  logic [7:0]                s2_columns;
+  logic [7:0]                s2_rows;
+  logic                      s2_two_columns;
+  logic                      s2_two_rows;
+  logic signed [12:0]        s2_edge_x [3];
+  logic signed [12:0]        s2_edge_y [3];
+  logic [3:0][23:0]          s2_edge_sum [3];
+  logic [2:0][23:0]          s2_area_sum;
+  logic [2:0][48:0]          s2_depth_sum;
+  logic [31:0]               s2_plane_a;
+  logic [31:0]               s2_plane_b;
+  logic [8:0]                s2_id;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      s2_valid <= 1'b0;
+    else if (s2_ready)
+      s2_valid <= s1_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_ready) begin
+      s2_wide <= s1_valid & wide;
+      s2_quad_x <= first_x[13:1];
+      s2_quad_y <= first_y[13:1];
+      s2_shift_x <= first_x[2:1] - origin_x[1:0];
+      s2_shift_y <= first_y[2:1] - origin_y[1:0];
+      s2_columns <= columns;
+      s2_rows <= rows;
+      s2_two_columns <= !skip & last_column[2];
+      s2_two_rows <= !skip & last_row[2];
+      s2_edge_x <= s1_edge_x;
+      s2_edge_y <= s1_edge_y;
+      for (int k = 0; k < 3; k++) begin
+        for (int r = 0; r < 4; r++)
+          s2_edge_sum[k][r] <= edge_rows[k][r][23:0];
+      end
+      for (int r = 0; r < 3; r++) begin
+        s2_area_sum[r] <= area_rows[r][23:0];
+        s2_depth_sum[r] <= depth_rows[r];
+      end
+      s2_plane_a <= s1_plane_a;
+      s2_plane_b <= s1_plane_b;
+      s2_id <= s1_id;
+    end
+  end
+
+  // stage 3: winding, edge values with the tie bias, per-pixel offsets, steps
+
+  logic [23:0]        area;
+  logic               reversed_winding;
+  logic               flat;
+  logic               top_left [3];
+  logic               bias [3];
+  logic [23:0]        edge_value [3];
+  logic [23:0]        edge_below [3];
+  logic [15:0]        multiple_x [3][10];
+  logic [15:0]        multiple_y [3][10];
+  logic [15:0]        row_step [3];
+  logic [35:0]        depth_x;
+  logic [35:0]        depth_y;
+  logic [35:0]        quad_step_x [5];
+  logic [35:0]        quad_step_y [5];
+
+  assign area = s2_area_sum[0] + s2_area_sum[1] + s2_area_sum[2];
+  assign reversed_winding = area[23];
+  assign flat = area == 24'd0;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      if (reversed_winding)
+        top_left[k] = (s2_edge_y[k] > 13'sd0) | ((s2_edge_y[k] == 13'sd0) & (s2_edge_x[k] < 13'sd0));
+      else
+        top_left[k] = (s2_edge_y[k] < 13'sd0) | ((s2_edge_y[k] == 13'sd0) & (s2_edge_x[k] > 13'sd0));
+
+      // The edges keep their order on a reversed winding and the block test inverts the sign instead.
+      // A value that is not top-left loses one unit, which moves the upper bits only when the low byte is zero.
+      bias[k] = !(top_left[k] ^ reversed_winding);
+      edge_value[k] = s2_edge_sum[k][0] + s2_edge_sum[k][1] + s2_edge_sum[k][2] + s2_edge_sum[k][3];
+      edge_below[k] = s2_edge_sum[k][0] + s2_edge_sum[k][1] + s2_edge_sum[k][2] + s2_edge_sum[k][3] + 24'hffff00;
+      edge_origin[k] = (bias[k] & (edge_value[k][7:0] == 8'd0)) ? edge_below[k][23:8] : edge_value[k][23:8];
+
+      // multiples 0 to 9, enough for a pixel offset plus two pixels per quad of origin shift
+      multiple_x[k][0] = 16'd0;
+      multiple_y[k][0] = 16'd0;
+      multiple_x[k][1] = 16'(s2_edge_x[k]);
+      multiple_y[k][1] = 16'(s2_edge_y[k]);
+      multiple_x[k][2] = multiple_x[k][1] <<< 1;
+      multiple_y[k][2] = multiple_y[k][1] <<< 1;
+      multiple_x[k][3] = multiple_x[k][1] + multiple_x[k][2];
+      multiple_y[k][3] = multiple_y[k][1] + multiple_y[k][2];
+      for (int m = 4; m < 10; m += 2) begin
+        multiple_x[k][m] = multiple_x[k][m/2] <<< 1;
+        multiple_y[k][m] = multiple_y[k][m/2] <<< 1;
+      end
+      multiple_x[k][5] = multiple_x[k][1] + multiple_x[k][4];
+      multiple_y[k][5] = multiple_y[k][1] + multiple_y[k][4];
+      multiple_x[k][7] = multiple_x[k][8] - multiple_x[k][1];
+      multiple_y[k][7] = multiple_y[k][8] - multiple_y[k][1];
+      multiple_x[k][9] = multiple_x[k][8] + multiple_x[k][1];
+      multiple_y[k][9] = multiple_y[k][8] + multiple_y[k][1];
+
+      // pixel p sits at column p % 4 and row p / 4 of the pass, shifted by the clip in whole quads
+      for (int p = 0; p < PIXELS_PER_CLOCK; p++)
+        edge_offset[k][p] = multiple_x[k][p/4 + 2*s2_shift_y] - multiple_y[k][p%4 + 2*s2_shift_x];
+
+      row_step[k] = 16'(s2_edge_x[k]) <<< ROW_SHIFT;
+      edge_step[k][0] = row_step[k];
+      edge_step[k][1] = (PASSES == 2) ? -multiple_y[k][4] - row_step[k] : -multiple_y[k][4];
+      edge_step[k][2] = multiple_y[k][4] + row_step[k];
+    end
+  end
+
+  // depth: the walk starts at the unclipped origin and each quad adds its whole quad offset from it
+  assign depth_origin = s2_depth_sum[0] + s2_depth_sum[1] + s2_depth_sum[2];
+
+  assign depth_x = 36'($signed(s2_plane_a)) <<< 3;
+  assign depth_y = 36'($signed(s2_plane_b)) <<< (ROW_SHIFT + 1);
+  assign depth_step[0] = depth_y;
+  assign depth_step[1] = (PASSES == 2) ? depth_x - depth_y : depth_x;
+  assign depth_step[2] = depth_y - depth_x;
+
+  always_comb begin
+    quad_step_x[0] = '0;
+    quad_step_y[0] = '0;
+    quad_step_x[1] = 36'($signed(s2_plane_a)) <<< 2;
+    quad_step_y[1] = 36'($signed(s2_plane_b)) <<< 2;
+    quad_step_x[2] = quad_step_x[1] <<< 1;
+    quad_step_y[2] = quad_step_y[1] <<< 1;
+    quad_step_x[3] = quad_step_x[1] + quad_step_x[2];
+    quad_step_y[3] = quad_step_y[1] + quad_step_y[2];
+    quad_step_x[4] = quad_step_x[1] <<< 2;
+    quad_step_y[4] = quad_step_y[1] <<< 2;
+    for (int q = 0; q < 2; q++) begin
+      depth_column[q] = quad_step_x[32'(s2_shift_x) + q];
+      depth_row[q] = quad_step_y[32'(s2_shift_y) + q];
+    end
+  end
+
+  assign reversed = reversed_winding;
+  assign column_mask = s2_columns & {8{!flat}};
+  assign row_mask = s2_rows;
+  assign two_columns = s2_two_columns & !flat;
+  assign two_rows = s2_two_rows & !flat;
+  assign quad_x = s2_quad_x;
+  assign quad_y = s2_quad_y;
+  assign id = s2_id;
+
+  // handshake
+  assign primitive_valid = s2_valid;
+  assign s2_ready = !s2_valid | primitive_ready;
+  assign s1_ready = !s1_valid | s2_ready;
+  assign record_ready = s1_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      contract_error <= 1'b0;
+    else
+      contract_error <= s2_valid & s2_wide & primitive_ready;
+  end
+
+endmodule

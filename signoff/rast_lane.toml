@@ -1,0 +1,73 @@
+include = "signoff/rast_lane.limits.toml"
+design = "designs/rast_lane.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rast_lane.shift.sdc"]
+
+# merge loop: flags leave early, pops arrive late
+[[timing.port]]
+name = ["head_valid*", "head_end*", "head_null*"]
+modes = ["func"]
+output_ns = [0.0, 0.85]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["head_pop*"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# merge data, selected a clock after the flags
+[[timing.port]]
+name = ["head_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.9]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# registered status back to the top
+[[timing.port]]
+name = ["bus_credit", "cfg_contract_error"]
+modes = ["func"]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# bus, configuration, reset and test inputs
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones at the floorplan and are stitched into two chains after global placement"
+
+[files]
+synth = "build/lane/results/asap7/rast_lane/base/1_2_yosys.v"
+odb = "build/lane/results/asap7/rast_lane/base/6_final.odb"
+gds = "build/lane/results/asap7/rast_lane/base/6_final.gds"

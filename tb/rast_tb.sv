@@ -1,0 +1,1455 @@
+`timescale 1ns/1ps
+
+module rast_tb;
+
+  localparam int MaxOps = 65536;
+  localparam int MaxQuads = 262144;
+  localparam int MaxPrims = 65536;
+  localparam int RingSlots = 1024;
+
+  localparam logic [7:0] OpEnd = 8'h00;
+  localparam logic [7:0] OpPrim = 8'h01;
+  localparam logic [7:0] OpConfig = 8'h02;
+  localparam logic [7:0] OpDrain = 8'h03;
+  localparam logic [7:0] OpIdle = 8'h04;
+  localparam logic [7:0] OpExpect = 8'h05;
+  localparam logic [7:0] OpMark = 8'h06;
+
+  localparam logic [31:0] ScissorReset = 32'h3fff_0000;
+  localparam logic [31:0] MaskReset = 32'h0000_00ff;
+
+  localparam logic [1:0] RingKeep = 2'd0;
+  localparam logic [1:0] RingAssert = 2'd1;
+  localparam logic [1:0] RingRelease = 2'd2;
+
+  typedef struct packed {
+    logic valid;
+    logic write;
+    logic ack;
+    logic [3:0] hops;
+    logic [2:0] index;
+    logic [31:0] data;
+  } ring_packet_t;
+
+  typedef struct packed {
+    logic [1:0] reset_action;
+    ring_packet_t packet;
+    logic [31:0] tag;
+  } ring_entry_t;
+
+  typedef struct packed {
+    logic idle;
+    logic [1:0] valid;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] cycles;
+  } west_entry_t;
+
+  // design ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [1:0] prim_valid = 2'b00;
+  wire prim_ready;
+  logic [511:0] prim_data = '0;
+  wire [3:0] quad_valid;
+  logic quad_ready = 1'b0;
+  wire [255:0] quad_data;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic ring_in_write = 1'b0;
+  logic ring_in_ack = 1'b0;
+  logic [3:0] ring_in_hops = '0;
+  logic [2:0] ring_in_reg = '0;
+  logic [31:0] ring_in_data = '0;
+  wire ring_out_valid;
+  wire ring_out_write;
+  wire ring_out_ack;
+  wire [3:0] ring_out_hops;
+  wire [2:0] ring_out_reg;
+  wire [31:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [20:0] scan_in = '0;
+  wire [20:0] scan_out;
+
+  rast_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .prim_valid(prim_valid),
+    .prim_ready(prim_ready),
+    .prim_data(prim_data),
+    .quad_valid(quad_valid),
+    .quad_ready(quad_ready),
+    .quad_data(quad_data),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_write(ring_in_write),
+    .ring_in_ack(ring_in_ack),
+    .ring_in_hops(ring_in_hops),
+    .ring_in_reg(ring_in_reg),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_ack(ring_out_ack),
+    .ring_out_hops(ring_out_hops),
+    .ring_out_reg(ring_out_reg),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  real period_ns = 1.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ring clock phase is chosen to fall between core edges
+  initial begin
+    #3.37;
+    forever begin
+      ring_clk = 1'b1;
+      #5.0;
+      ring_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // run settings
+  string test_name = "";
+  logic [31:0] west_seed = 32'h1234_5678;
+  logic [31:0] east_seed = 32'h9abc_def1;
+  logic [31:0] ring_seed = 32'h2468_ace1;
+  logic [31:0] plan_seed = 32'h1357_9bdf;
+  int quad_ready_mode = 0;
+  int quad_ready_percent = 100;
+  bit west_random = 1'b0;
+  int west_throttle = 0;
+  bit buffer_fill = 1'b0;
+  longint hold_start = -1;
+
+  // vectors
+  logic [287:0] ops [MaxOps];
+  logic [63:0] out_words [MaxQuads + 1];
+  logic [255:0] prim_record [MaxPrims];
+  int prim_quads [MaxPrims];
+  int prim_first [MaxPrims + 1];
+  int quad_owner [MaxQuads];
+  int op_total = 0;
+  int prim_total = 0;
+  int quad_total = 0;
+  int expect_total = 0;
+  int window_first = -1;
+  int window_last = -1;
+  int lane_window_first = -1;
+  int lane_window_last = -1;
+
+  // per primitive timing
+  longint accept_edge [MaxPrims];
+  longint first_out_edge [MaxPrims];
+  longint last_out_edge [MaxPrims];
+  bit idle_accept [MaxPrims];
+
+  // core side state
+  longint edge_count = 0;
+  bit rst_at0 = 1'b0;
+  bit rst_at1 = 1'b0;
+  bit rst_at2 = 1'b0;
+  bit monitor_armed = 1'b0;
+  west_entry_t west_queue [$];
+  bit beat_active = 1'b0;
+  logic [1:0] beat_valid = 2'b00;
+  int beat_prim [2];
+  int idle_left = 0;
+  logic [1:0] pvalid_driven = 2'b00;
+  logic ready_seen = 1'b0;
+  logic qready_driven = 1'b0;
+  logic [3:0] qvalid_seen = '0;
+  logic [255:0] qdata_seen = '0;
+  int next_prim = 0;
+  int exp_ptr = 0;
+  logic [31:0] accepted_count = 0;
+  logic [31:0] quads_sent = 0;
+  logic [31:0] culled_count = 0;
+  logic [31:0] stall_count = 0;
+  longint last_accept_edge = -1000000;
+  longint records_total = 0;
+  longint transfers_total = 0;
+  longint quads_total_sent = 0;
+  int void_count = 0;
+  int dropped_quads = 0;
+  int core_resets = 0;
+  bit in_reset = 1'b1;
+  bit force_qready_low = 1'b0;
+  bit force_qready_high = 1'b0;
+  bit commit_guard = 1'b0;
+  realtime commit_guard_from = 0.0;
+  bit first_access_pending = 1'b0;
+  longint reset_last_active_edge = 0;
+  int first_access_worst = 0;
+  longint west_waits = 0;
+  longint progress = 0;
+
+  // measured windows on the east port
+  int east_first = -1;
+  int east_last = -1;
+  longint east_start_edge = -1;
+  longint east_end_edge = -1;
+  longint east_start_count = 0;
+  longint east_end_count = 0;
+
+  // ring side state
+  ring_entry_t ring_queue [$];
+  ring_packet_t ring_result [RingSlots];
+  bit ring_result_dropped [RingSlots];
+  int ring_done_tag = 0;
+  int ring_next_tag = 0;
+  ring_packet_t ring_prev = '0;
+  int ring_prev_tag = 0;
+  bit rrst_at0 = 1'b0;
+  bit rrst_at1 = 1'b0;
+  bit rrst_at2 = 1'b0;
+  longint ring_edge_count = 0;
+  bit ring_armed = 1'b0;
+  bit ring_ready = 1'b0;
+  bit ring_lock = 1'b0;
+  logic [31:0] shadow [3];
+  logic [31:0] snapshot_value [4];
+  bit snapshot_known = 1'b1;
+
+  function automatic logic [31:0] next_random(ref logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    state = value;
+    return value;
+  endfunction
+
+  function automatic string quad_text(logic [63:0] quad);
+    return $sformatf("qx %0d qy %0d mask %h depth %h id %h end %0d", quad[12:0], quad[25:13], quad[29:26],
+                     quad[53:30], quad[62:54], quad[63]);
+  endfunction
+
+  function automatic string packet_text(ring_packet_t packet);
+    return $sformatf("valid %0d write %0d ack %0d hops %0d reg %0d data %h", packet.valid, packet.write,
+                     packet.ack, packet.hops, packet.index, packet.data);
+  endfunction
+
+  function automatic logic [31:0] register_mask(int index);
+    if (index == 2)
+      return 32'h0000_00ff;
+    return 32'h3fff_3fff;
+  endfunction
+
+  function automatic int owed_quads();
+    return prim_first[next_prim] - exp_ptr;
+  endfunction
+
+  function automatic string rate_text(longint count, longint cycles);
+    longint milli;
+    milli = (count * 1000) / cycles;
+    return $sformatf("%0d.%03d", milli / 1000, milli % 1000);
+  endfunction
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s", reason);
+    $fatal(1, "%s", reason);
+  endtask
+
+  task automatic core_tick();
+    @(negedge clk);
+    #(period_ns * 0.1);
+  endtask
+
+  // vectors
+  task automatic load_vectors();
+    string in_path;
+    string out_path;
+    int handle;
+    int index;
+    int quad_index;
+    int prim_index;
+    logic [7:0] code;
+    logic [7:0] lane_mask;
+    bit single_lane;
+    int run_start;
+    int best_length;
+
+    in_path = {"tests/cases/", test_name, ".in.hex"};
+    out_path = {"tests/cases/", test_name, ".out.hex"};
+    handle = $fopen(in_path, "r");
+    if (handle == 0)
+      fail({"cannot open ", in_path});
+    $fclose(handle);
+    handle = $fopen(out_path, "r");
+    if (handle == 0)
+      fail({"cannot open ", out_path});
+    $fclose(handle);
+
+    for (index = 0; index < MaxOps; index++)
+      ops[index] = {8'hff, 280'd0};
+    for (index = 0; index <= MaxQuads; index++)
+      out_words[index] = '0;
+    $readmemh(in_path, ops);
+    $readmemh(out_path, out_words);
+
+    // primitive table and measured windows
+    prim_index = 0;
+    quad_index = 0;
+    lane_mask = 8'hff;
+    single_lane = 1'b0;
+    run_start = -1;
+    best_length = 0;
+    for (index = 0; index < MaxOps; index++) begin
+      code = ops[index][287:280];
+      if (code == OpEnd)
+        break;
+      if (code == OpPrim) begin
+        if (prim_index >= MaxPrims)
+          fail("too many primitives in the vectors");
+        prim_record[prim_index] = ops[index][255:0];
+        prim_quads[prim_index] = int'(ops[index][279:256]);
+        prim_first[prim_index] = quad_index;
+        for (int quad = 0; quad < prim_quads[prim_index]; quad++) begin
+          if (quad_index >= MaxQuads)
+            fail("too many quads in the vectors");
+          quad_owner[quad_index] = prim_index;
+          quad_index++;
+        end
+        if (single_lane && run_start < 0)
+          run_start = prim_index;
+        prim_index++;
+      end else if (code == OpConfig || code == OpDrain || code == OpExpect) begin
+        if (run_start >= 0 && prim_index - run_start > best_length) begin
+          best_length = prim_index - run_start;
+          lane_window_first = run_start;
+          lane_window_last = prim_index - 1;
+        end
+        run_start = -1;
+        if (code == OpConfig && ops[index][71:64] != 8'h00)
+          lane_mask = ops[index][71:64];
+        if (code == OpConfig)
+          single_lane = $countones(lane_mask) == 1;
+        if (code == OpExpect)
+          expect_total++;
+      end else if (code == OpMark) begin
+        if (ops[index][279:256] == 24'd3)
+          window_first = prim_index;
+        if (ops[index][279:256] == 24'd4)
+          window_last = prim_index - 1;
+      end else if (code != OpIdle) begin
+        fail($sformatf("unknown op %h at line %0d of %s", code, index, in_path));
+      end
+    end
+    if (index == MaxOps)
+      fail({"no END op in ", in_path});
+    if (run_start >= 0 && prim_index - run_start > best_length) begin
+      lane_window_first = run_start;
+      lane_window_last = prim_index - 1;
+    end
+    op_total = index;
+    prim_total = prim_index;
+    quad_total = quad_index;
+    prim_first[prim_total] = quad_total;
+    if (out_words[0] != 64'(quad_total))
+      fail($sformatf("%s holds %0d quads, the PRIM ops promise %0d", out_path, out_words[0], quad_total));
+
+    // east window ends on primitives that leave quads
+    if (window_first >= 0 && window_last >= window_first) begin
+      for (index = window_first; index <= window_last; index++)
+        if (prim_quads[index] > 0) begin
+          east_first = index;
+          break;
+        end
+      for (index = window_last; index >= window_first; index--)
+        if (prim_quads[index] > 0) begin
+          east_last = index;
+          break;
+        end
+    end
+    $display("vectors: %0d ops, %0d primitives, %0d quads", op_total, prim_total, quad_total);
+  endtask
+
+  task automatic setup_run();
+    int seed;
+
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+    seed = 0;
+    for (int index = 0; index < test_name.len(); index++)
+      seed = seed * 31 + int'(test_name[index]);
+    void'($value$plusargs("seed=%d", seed));
+    west_seed = west_seed ^ seed;
+    east_seed = east_seed ^ (seed * 7);
+    ring_seed = ring_seed ^ (seed * 13);
+    plan_seed = plan_seed ^ (seed * 29);
+    if (west_seed == 0)
+      west_seed = 1;
+    if (east_seed == 0)
+      east_seed = 1;
+    if (ring_seed == 0)
+      ring_seed = 1;
+    if (plan_seed == 0)
+      plan_seed = 1;
+
+    case (test_name)
+      "random": begin
+        quad_ready_mode = 1;
+        west_random = 1'b1;
+      end
+      "backpressure": quad_ready_mode = 2;
+      "scissor", "contract", "core_reset", "ring": begin
+        quad_ready_mode = 3;
+        quad_ready_percent = 75;
+      end
+      "workload": begin
+        quad_ready_mode = 0;
+        buffer_fill = 1'b1;
+      end
+      "smoke", "quads", "latency", "masks": quad_ready_mode = 0;
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("run %s seed %0d", test_name, seed);
+  endtask
+
+  // core side, every clock
+  initial begin
+    forever begin
+      @(negedge clk);
+      core_cycle();
+    end
+  end
+
+  task automatic east_edge(bit active);
+    int owner;
+    int slot_count;
+    bit window_end;
+    logic [63:0] record;
+    logic [63:0] expected;
+
+    if (qready_driven && qvalid_seen != 4'b0000) begin
+      if (active)
+        fail($sformatf("quad beat transferred at clock %0d while the core reset was active", edge_count));
+      slot_count = 0;
+      window_end = 1'b0;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (!qvalid_seen[slot])
+          continue;
+        record = qdata_seen[64 * slot +: 64];
+        if (exp_ptr >= prim_first[next_prim])
+          fail($sformatf("unexpected quad at clock %0d slot %0d: %s (%0d of %0d expected quads sent)",
+                         edge_count, slot, quad_text(record), exp_ptr, prim_first[next_prim]));
+        expected = out_words[exp_ptr + 1];
+        owner = quad_owner[exp_ptr];
+        if (record !== expected)
+          fail($sformatf("quad %0d (primitive %0d) at clock %0d slot %0d: got %h (%s), expected %h (%s)",
+                         exp_ptr, owner, edge_count, slot, record, quad_text(record), expected,
+                         quad_text(expected)));
+        if (exp_ptr == prim_first[owner])
+          first_out_edge[owner] = edge_count;
+        if (exp_ptr == prim_first[owner + 1] - 1) begin
+          last_out_edge[owner] = edge_count;
+          if (owner == east_last)
+            window_end = 1'b1;
+        end
+        if (owner == east_first && exp_ptr == prim_first[owner]) begin
+          east_start_edge = edge_count;
+          east_start_count = quads_total_sent;
+        end
+        exp_ptr++;
+        slot_count++;
+        quads_sent = quads_sent + 1;
+      end
+      quads_total_sent += longint'(slot_count);
+      if (window_end) begin
+        east_end_edge = edge_count;
+        east_end_count = quads_total_sent;
+      end
+      transfers_total++;
+      progress++;
+    end
+    if (!qready_driven && qvalid_seen != 4'b0000)
+      stall_count = stall_count + 1;
+  endtask
+
+  task automatic west_edge(bit active, bit grace);
+    int prim_index;
+
+    if (pvalid_driven != 2'b00 && !ready_seen && !active)
+      west_waits++;
+    if (pvalid_driven == 2'b00 || !ready_seen)
+      return;
+    if (active)
+      fail($sformatf("primitive beat accepted at clock %0d while the core reset was active", edge_count));
+
+    // a beat taken just before the reset acts is lost, so it is offered again
+    if (grace) begin
+      void_count++;
+      return;
+    end
+
+    for (int slot = 0; slot < 2; slot++) begin
+      if (!pvalid_driven[slot])
+        continue;
+      prim_index = beat_prim[slot];
+      if (prim_index != next_prim)
+        fail($sformatf("bench order error: primitive %0d sent, %0d due", prim_index, next_prim));
+      accept_edge[prim_index] = edge_count;
+      idle_accept[prim_index] = exp_ptr == prim_first[prim_index] && edge_count - last_accept_edge > 32;
+      last_accept_edge = edge_count;
+      next_prim++;
+      accepted_count = accepted_count + 1;
+      if (prim_quads[prim_index] == 0)
+        culled_count = culled_count + 1;
+      records_total++;
+    end
+    beat_active = 1'b0;
+    progress++;
+
+    // prim_ready rises one clock after the release, so a waiting beat transfers at the second edge
+    if (first_access_pending) begin
+      first_access_pending = 1'b0;
+      first_access_worst = int'(edge_count - reset_last_active_edge);
+      if (edge_count - reset_last_active_edge != 2)
+        fail($sformatf("record waiting through a core reset taken %0d clocks after the release, expected 2",
+                       edge_count - reset_last_active_edge));
+    end
+  endtask
+
+  task automatic drive_west();
+    west_entry_t entry;
+    logic [511:0] data;
+    logic [31:0] draw;
+
+    while (!beat_active && idle_left == 0 && west_queue.size() > 0) begin
+      entry = west_queue.pop_front();
+      if (entry.idle) begin
+        idle_left = int'(entry.cycles);
+      end else begin
+        beat_active = 1'b1;
+        beat_valid = entry.valid;
+        beat_prim[0] = int'(entry.first);
+        beat_prim[1] = int'(entry.second);
+      end
+    end
+
+    for (int word = 0; word < 16; word++)
+      data[32 * word +: 32] = next_random(west_seed);
+
+    // a waiting single record may move to the other slot, and a waiting beat may be withdrawn for a clock
+    draw = next_random(west_seed);
+    if (beat_active && west_random && beat_valid != 2'b11 && draw[3:0] == 4'd0)
+      beat_valid = ~beat_valid;
+    if (beat_active && west_random && draw[9:4] < 6'd6) begin
+      pvalid_driven = 2'b00;
+    end else if (beat_active) begin
+      pvalid_driven = beat_valid;
+      for (int slot = 0; slot < 2; slot++)
+        if (beat_valid[slot])
+          data[256 * slot +: 256] = prim_record[beat_prim[slot]];
+    end else begin
+      pvalid_driven = 2'b00;
+      if (idle_left > 0)
+        idle_left--;
+    end
+    prim_valid = pvalid_driven;
+    prim_data = data;
+  endtask
+
+  task automatic drive_east();
+    logic ready;
+    longint phase;
+    logic [31:0] draw;
+
+    draw = next_random(east_seed);
+    case (quad_ready_mode)
+      0: ready = 1'b1;
+      1: ready = (draw % 100) < 32'(30 + 20 * ((edge_count / 256) % 4)) && (edge_count < 150 || edge_count >= 650);
+      2: begin
+        phase = (edge_count / 400) % 5;
+        case (phase)
+          0: ready = edge_count[0];
+          1: ready = (draw % 100) < 25;
+          2: ready = (edge_count % 140) >= 120;
+          3: ready = (draw % 100) < 90;
+          default: ready = (edge_count % 3) != 0;
+        endcase
+      end
+      default: ready = (draw % 100) < 32'(quad_ready_percent);
+    endcase
+    // after the measured window the east port stops long enough for the input buffer to fill
+    if (buffer_fill && hold_start < 0 && east_end_edge >= 0)
+      hold_start = edge_count;
+    if (hold_start >= 0 && edge_count < hold_start + 400)
+      ready = 1'b0;
+    if (force_qready_high)
+      ready = 1'b1;
+    if (force_qready_low || !monitor_armed)
+      ready = 1'b0;
+    qready_driven = ready;
+    quad_ready = ready;
+  endtask
+
+  task automatic core_cycle();
+    bit active;
+    bit grace;
+    bit gated;
+    logic ready_now;
+    logic [3:0] qvalid_now;
+    logic [255:0] qdata_now;
+
+    edge_count++;
+    rst_at2 = rst_at1;
+    rst_at1 = rst_at0;
+    rst_at0 = rst_n;
+    active = !rst_at2;
+    grace = !active && (!rst_at0 || !rst_at1);
+    gated = !rst_at1;
+    if (edge_count >= 3)
+      monitor_armed = 1'b1;
+
+    // transfers at the edge just passed
+    if (monitor_armed) begin
+      east_edge(active);
+      west_edge(active, grace);
+      if (active) begin
+        if (!in_reset)
+          core_resets++;
+        in_reset = 1'b1;
+        dropped_quads += owed_quads();
+        exp_ptr = prim_first[next_prim];
+        accepted_count = 0;
+        quads_sent = 0;
+        culled_count = 0;
+        stall_count = 0;
+        reset_last_active_edge = edge_count;
+      end else begin
+        in_reset = 1'b0;
+      end
+    end
+
+    // outputs after that edge
+    ready_now = prim_ready;
+    qvalid_now = quad_valid;
+    qdata_now = quad_data;
+    if (monitor_armed) begin
+      if ($isunknown(ready_now) || $isunknown(qvalid_now))
+        fail($sformatf("unknown prim_ready or quad_valid at clock %0d", edge_count));
+      for (int slot = 0; slot < 4; slot++)
+        if (qvalid_now[slot] && $isunknown(qdata_now[64 * slot +: 64]))
+          fail($sformatf("unknown quad_data in valid slot %0d at clock %0d", slot, edge_count));
+      if (gated && ready_now)
+        fail($sformatf("prim_ready high at clock %0d while the core reset was active", edge_count));
+      if (gated && qvalid_now != 4'b0000)
+        fail($sformatf("quad_valid high at clock %0d while the core reset was active", edge_count));
+      if (!gated && qvalid_seen != 4'b0000 && !qready_driven) begin
+        if (qvalid_now != qvalid_seen)
+          fail($sformatf("quad_valid changed from %b to %b under back-pressure at clock %0d", qvalid_seen,
+                         qvalid_now, edge_count));
+        for (int slot = 0; slot < 4; slot++)
+          if (qvalid_seen[slot] && qdata_now[64 * slot +: 64] != qdata_seen[64 * slot +: 64])
+            fail($sformatf("quad_data slot %0d changed under back-pressure at clock %0d", slot, edge_count));
+      end
+      if (commit_guard && $realtime >= commit_guard_from && owed_quads() > 0 && ready_now)
+        fail($sformatf("prim_ready high at clock %0d while a commit waits for %0d quads in flight", edge_count,
+                       owed_quads()));
+    end
+
+    // inputs for the next edge
+    ready_seen = ready_now;
+    qvalid_seen = qvalid_now;
+    qdata_seen = qdata_now;
+    drive_west();
+    drive_east();
+
+    // registered outputs must not follow the inputs just driven
+    #(period_ns * 0.2);
+    if (monitor_armed) begin
+      if (prim_ready !== ready_now)
+        fail($sformatf("prim_ready changed between clock edges at clock %0d", edge_count));
+      if (quad_valid !== qvalid_now)
+        fail($sformatf("quad_valid changed between clock edges at clock %0d", edge_count));
+      for (int slot = 0; slot < 4; slot++)
+        if (qvalid_now[slot] && quad_data[64 * slot +: 64] !== qdata_now[64 * slot +: 64])
+          fail($sformatf("quad_data slot %0d changed between clock edges at clock %0d", slot, edge_count));
+    end
+  endtask
+
+  // ring side, every ring clock
+  initial begin
+    forever begin
+      @(negedge ring_clk);
+      ring_cycle();
+    end
+  end
+
+  task automatic check_ring_packet(ring_packet_t sent, ring_packet_t seen);
+    ring_packet_t expected;
+
+    if (sent.ack) begin
+      if (seen !== sent)
+        fail({"ring packet with ack changed: sent ", packet_text(sent), ", got ", packet_text(seen)});
+    end else if (sent.hops != 4'd0) begin
+      expected = sent;
+      expected.hops = sent.hops - 4'd1;
+      if (seen !== expected)
+        fail({"ring packet passing through: sent ", packet_text(sent), ", got ", packet_text(seen)});
+    end else begin
+      if (seen.write !== sent.write || seen.index !== sent.index || seen.hops !== 4'd15)
+        fail({"ring packet served: sent ", packet_text(sent), ", got ", packet_text(seen)});
+      if (sent.write && seen.data !== sent.data)
+        fail({"ring write served with changed data: sent ", packet_text(sent), ", got ", packet_text(seen)});
+      if (!sent.write && seen.ack !== 1'b1)
+        fail({"ring read served without ack: sent ", packet_text(sent), ", got ", packet_text(seen)});
+      if ($isunknown(seen))
+        fail({"unknown ring output: ", packet_text(seen)});
+    end
+  endtask
+
+  task automatic ring_cycle();
+    bit active;
+    ring_packet_t seen;
+    ring_packet_t next;
+    ring_entry_t entry;
+    logic [31:0] draw;
+    int tag;
+
+    ring_edge_count++;
+    rrst_at2 = rrst_at1;
+    rrst_at1 = rrst_at0;
+    rrst_at0 = ring_rst_n;
+    active = !rrst_at2;
+    if (ring_edge_count >= 3)
+      ring_armed = 1'b1;
+
+    seen = {ring_out_valid, ring_out_write, ring_out_ack, ring_out_hops, ring_out_reg, ring_out_data};
+    if (ring_armed) begin
+      if ($isunknown(ring_out_valid))
+        fail($sformatf("unknown ring_out_valid at ring clock %0d", ring_edge_count));
+      if (active) begin
+        if (ring_out_valid)
+          fail($sformatf("ring_out_valid high at ring clock %0d while the ring reset was active", ring_edge_count));
+      end else begin
+        if (ring_out_valid !== ring_prev.valid)
+          fail($sformatf("ring_out_valid %0d at ring clock %0d after a packet with valid %0d", ring_out_valid,
+                         ring_edge_count, ring_prev.valid));
+        if (ring_prev.valid)
+          check_ring_packet(ring_prev, seen);
+      end
+      if (ring_prev_tag != 0) begin
+        ring_result[ring_prev_tag % RingSlots] = seen;
+        ring_result_dropped[ring_prev_tag % RingSlots] = active;
+        ring_done_tag = ring_prev_tag;
+        progress++;
+      end
+    end
+
+    // power-on ring reset
+    if (ring_edge_count == 6)
+      ring_rst_n = 1'b1;
+    if (ring_edge_count == 10)
+      ring_ready = 1'b1;
+
+    draw = next_random(ring_seed);
+    next = {1'b0, draw[8:0], next_random(ring_seed)};
+    tag = 0;
+    if (ring_ready && ring_queue.size() > 0) begin
+      entry = ring_queue.pop_front();
+      if (entry.reset_action == RingAssert)
+        ring_rst_n = 1'b0;
+      if (entry.reset_action == RingRelease)
+        ring_rst_n = 1'b1;
+      next = entry.packet;
+      tag = int'(entry.tag);
+    end
+    {ring_in_valid, ring_in_write, ring_in_ack, ring_in_hops, ring_in_reg, ring_in_data} = next;
+    ring_prev = next;
+    ring_prev_tag = tag;
+  endtask
+
+  // ring transactions
+  function automatic ring_packet_t make_packet(logic write, logic [2:0] index, logic [31:0] data, logic [3:0] hops,
+                                               logic ack);
+    ring_packet_t packet;
+    packet.valid = 1'b1;
+    packet.write = write;
+    packet.ack = ack;
+    packet.hops = hops;
+    packet.index = index;
+    packet.data = data;
+    return packet;
+  endfunction
+
+  task automatic ring_push(input ring_packet_t packet, input logic [1:0] action, output int tag);
+    ring_entry_t entry;
+    ring_next_tag++;
+    tag = ring_next_tag;
+    entry.reset_action = action;
+    entry.packet = packet;
+    entry.tag = 32'(tag);
+    ring_queue.push_back(entry);
+  endtask
+
+  task automatic ring_wait(input int tag, output ring_packet_t result, output bit dropped);
+    wait (ring_done_tag >= tag);
+    result = ring_result[tag % RingSlots];
+    dropped = ring_result_dropped[tag % RingSlots];
+  endtask
+
+  task automatic ring_read(input int index, output logic [31:0] value);
+    ring_packet_t result;
+    bit dropped;
+    int tag;
+
+    ring_push(make_packet(1'b0, 3'(index), next_random(ring_seed), 4'd0, 1'b0), RingKeep, tag);
+    ring_wait(tag, result, dropped);
+    if (dropped)
+      fail($sformatf("ring read of register %0d dropped", index));
+    value = result.data;
+    if (index <= 2 && value !== shadow[index])
+      fail($sformatf("ring register %0d reads %h, expected %h", index, value, shadow[index]));
+    if (index == 3 && value[31:4] !== 28'd0)
+      fail($sformatf("ring register 3 reads %h with unused bits set", value));
+    if (index >= 4 && snapshot_known && value !== snapshot_value[index - 4])
+      fail($sformatf("ring register %0d reads %h, expected %h", index, value, snapshot_value[index - 4]));
+  endtask
+
+  task automatic ring_write(input int index, input logic [31:0] value, input bit expect_ack);
+    ring_packet_t result;
+    bit dropped;
+    int tag;
+
+    ring_push(make_packet(1'b1, 3'(index), value, 4'd0, 1'b0), RingKeep, tag);
+    ring_wait(tag, result, dropped);
+    if (dropped)
+      fail($sformatf("ring write of register %0d dropped", index));
+    if (result.ack !== expect_ack)
+      fail($sformatf("ring write of %h to register %0d returned ack %0d, expected %0d", value, index, result.ack,
+                     expect_ack));
+    if (expect_ack && index <= 2)
+      shadow[index] = value & register_mask(index);
+  endtask
+
+  task automatic ring_check_reset_values();
+    logic [31:0] value;
+
+    shadow[0] = ScissorReset;
+    shadow[1] = ScissorReset;
+    shadow[2] = MaskReset;
+    for (int index = 0; index < 4; index++)
+      snapshot_value[index] = 32'd0;
+    snapshot_known = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      ring_read(index, value);
+      if (index == 3 && value[1:0] !== 2'b00)
+        fail($sformatf("ring register 3 reads %h after a ring reset", value));
+    end
+  endtask
+
+  // commit and snapshot
+  task automatic wait_west_idle();
+    while (beat_active || idle_left != 0 || west_queue.size() != 0)
+      core_tick();
+  endtask
+
+  task automatic drain();
+    wait_west_idle();
+    while (owed_quads() != 0)
+      core_tick();
+  endtask
+
+  task automatic poll_control(input int bit_index, input bit fresh, output logic [31:0] value);
+    int polls;
+
+    polls = 0;
+    ring_read(3, value);
+    if (fresh && value[bit_index] !== 1'b1)
+      fail($sformatf("ring register 3 reads %h right after setting bit %0d", value, bit_index));
+    while (value[bit_index]) begin
+      polls++;
+      if (polls > 2000)
+        fail($sformatf("ring register 3 bit %0d still set after %0d reads", bit_index, polls));
+      ring_read(3, value);
+      if (value[1 - bit_index] !== 1'b0)
+        fail($sformatf("ring register 3 reads %h while only bit %0d was requested", value, bit_index));
+    end
+  endtask
+
+  task automatic config_commit(input logic [95:0] setting);
+    logic [31:0] value;
+
+    for (int index = 0; index < 3; index++)
+      ring_write(index, setting[32 * index +: 32], 1'b1);
+    for (int index = 0; index < 3; index++)
+      ring_read(index, value);
+    ring_write(3, 32'h1, 1'b1);
+    commit_guard_from = $realtime + 8 * period_ns;
+    commit_guard = 1'b1;
+    poll_control(0, 1'b1, value);
+    commit_guard = 1'b0;
+  endtask
+
+  task automatic take_snapshot(output logic [31:0] values [4]);
+    logic [31:0] value;
+
+    ring_write(3, 32'h2, 1'b1);
+    poll_control(1, 1'b1, value);
+    snapshot_known = 1'b0;
+    for (int index = 0; index < 4; index++)
+      ring_read(index + 4, values[index]);
+    for (int index = 0; index < 4; index++)
+      snapshot_value[index] = values[index];
+    snapshot_known = 1'b1;
+  endtask
+
+  task automatic compare_counters(input string where, input logic [31:0] values [4]);
+    if (values[0] !== accepted_count || values[1] !== quads_sent || values[2] !== culled_count ||
+        values[3] !== stall_count)
+      fail($sformatf("%s: counters read %0d accepted, %0d quads, %0d culled, %0d stalls; expected %0d, %0d, %0d, %0d",
+                     where, values[0], values[1], values[2], values[3], accepted_count, quads_sent, culled_count,
+                     stall_count));
+  endtask
+
+  task automatic settle();
+    drain();
+    wait (!ring_lock);
+    west_throttle = 0;
+    drain();
+    repeat (40) core_tick();
+  endtask
+
+  task automatic expect_counters(input logic [255:0] payload, input bit last_of_run);
+    logic [31:0] values [4];
+    logic [31:0] value;
+
+    settle();
+    if (accepted_count !== payload[31:0] || quads_sent !== payload[63:32] || culled_count !== payload[95:64])
+      fail($sformatf("vectors expect %0d accepted, %0d quads, %0d culled; the bench counted %0d, %0d, %0d",
+                     payload[31:0], payload[63:32], payload[95:64], accepted_count, quads_sent, culled_count));
+    ring_read(3, value);
+    if (value !== {28'd0, payload[97], payload[96], 2'b00})
+      fail($sformatf("ring register 3 reads %h, expected contract error %0d and mask error %0d", value,
+                     payload[96], payload[97]));
+    if (last_of_run && test_name == "core_reset")
+      snapshot_under_reset();
+    else begin
+      take_snapshot(values);
+      compare_counters("snapshot", values);
+    end
+    $display("expect: %0d accepted, %0d quads, %0d culled, %0d stalls, status %h at clock %0d", accepted_count,
+             quads_sent, culled_count, stall_count, value, edge_count);
+  endtask
+
+  // the core reset lands after the snapshot acknowledge and lasts past the ring capture
+  task automatic snapshot_under_reset();
+    logic [31:0] old_set [4];
+    logic [31:0] new_set [4];
+    logic [31:0] values [4];
+    logic [31:0] value;
+    bit whole_old;
+    bit whole_new;
+
+    for (int index = 0; index < 4; index++)
+      old_set[index] = snapshot_value[index];
+    new_set[0] = accepted_count;
+    new_set[1] = quads_sent;
+    new_set[2] = culled_count;
+    new_set[3] = stall_count;
+    if (old_set[0] == new_set[0])
+      fail("core_reset vectors: the last EXPECT must count other primitives than the one before it");
+    ring_write(3, 32'h2, 1'b1);
+    core_tick();
+    rst_n = 1'b0;
+    repeat (40) core_tick();
+    rst_n = 1'b1;
+    repeat (10) core_tick();
+    poll_control(1, 1'b0, value);
+    snapshot_known = 1'b0;
+    for (int index = 0; index < 4; index++)
+      ring_read(index + 4, values[index]);
+    whole_old = 1'b1;
+    whole_new = 1'b1;
+    for (int index = 0; index < 4; index++) begin
+      if (values[index] !== old_set[index])
+        whole_old = 1'b0;
+      if (values[index] !== new_set[index])
+        whole_new = 1'b0;
+    end
+    if (!whole_old && !whole_new)
+      fail($sformatf("core reset during a snapshot: read %0d %0d %0d %0d, old set %0d %0d %0d %0d, new set %0d %0d %0d %0d",
+                     values[0], values[1], values[2], values[3], old_set[0], old_set[1], old_set[2], old_set[3],
+                     new_set[0], new_set[1], new_set[2], new_set[3]));
+    for (int index = 0; index < 4; index++)
+      snapshot_value[index] = values[index];
+    snapshot_known = 1'b1;
+    $display("core reset during a snapshot: the ring read the whole %s counter set", whole_new ? "new" : "old");
+
+    // the reset cleared counters and status
+    take_snapshot(values);
+    compare_counters("snapshot after a core reset", values);
+    ring_read(3, value);
+    if (value !== 32'd0)
+      fail($sformatf("ring register 3 reads %h after a core reset", value));
+  endtask
+
+  // register checks of the ring run
+  task automatic ring_register_tests();
+    logic [31:0] patterns [6];
+    logic [31:0] value;
+    logic [31:0] values [4];
+    ring_packet_t result;
+    bit dropped;
+    int tags [16];
+
+    ring_check_reset_values();
+
+    // shadows write and read back
+    patterns[0] = 32'hffff_ffff;
+    patterns[1] = 32'h0000_0000;
+    patterns[2] = 32'h5555_5555;
+    patterns[3] = 32'haaaa_aaaa;
+    patterns[4] = next_random(ring_seed);
+    patterns[5] = next_random(ring_seed);
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      for (int index = 0; index < 3; index++)
+        ring_write(index, patterns[pattern] ^ (32'h0101_0101 * index), 1'b1);
+      for (int index = 0; index < 3; index++)
+        ring_read(index, value);
+    end
+
+    // counters and control ignore these writes
+    for (int index = 4; index < 8; index++)
+      ring_write(index, next_random(ring_seed) | 32'h1, 1'b1);
+    ring_write(3, 32'hffff_fffc, 1'b1);
+    for (int index = 3; index < 8; index++) begin
+      ring_read(index, value);
+      if (index == 3 && value !== 32'd0)
+        fail($sformatf("ring register 3 reads %h after writes to bits 2 and up", value));
+    end
+
+    // packets for other stations and packets already answered
+    for (int hops = 1; hops < 16; hops++)
+      ring_push(make_packet(hops[0], 3'(hops % 3), next_random(ring_seed), 4'(hops), 1'b0), RingKeep, tags[hops]);
+    ring_push(make_packet(1'b1, 3'd1, 32'h0bad_0bad, 4'd0, 1'b1), RingKeep, tags[0]);
+    for (int hops = 0; hops < 16; hops++) begin
+      ring_wait(tags[hops], result, dropped);
+      if (dropped)
+        fail("ring packet dropped outside a ring reset");
+    end
+    for (int index = 0; index < 3; index++)
+      ring_read(index, value);
+
+    // back-to-back reads of every register
+    for (int index = 0; index < 8; index++)
+      ring_push(make_packet(1'b0, 3'(index), next_random(ring_seed), 4'd0, 1'b0), RingKeep, tags[index]);
+    for (int index = 0; index < 8; index++) begin
+      ring_wait(tags[index], result, dropped);
+      if (index <= 2 && result.data !== shadow[index])
+        fail($sformatf("back-to-back read of register %0d gave %h, expected %h", index, result.data, shadow[index]));
+      if (index >= 4 && result.data !== snapshot_value[index - 4])
+        fail($sformatf("back-to-back read of register %0d gave %h", index, result.data));
+    end
+
+    // idle snapshot and commit of the reset configuration
+    ring_write(3, 32'h2, 1'b1);
+    ring_write(3, 32'h2, 1'b1);
+    poll_control(1, 1'b1, value);
+    for (int index = 4; index < 8; index++)
+      ring_read(index, value);
+    ring_write(0, ScissorReset, 1'b1);
+    ring_write(1, ScissorReset, 1'b1);
+    ring_write(2, MaskReset, 1'b1);
+    ring_write(3, 32'h1, 1'b1);
+    poll_control(0, 1'b1, value);
+    ring_write(3, 32'h3, 1'b1);
+    ring_read(3, value);
+    if (value !== 32'h3)
+      fail($sformatf("ring register 3 reads %h after a write of both bits", value));
+    while (value[1:0] != 2'b00)
+      ring_read(3, value);
+    take_snapshot(values);
+    compare_counters("idle snapshot", values);
+    $display("ring: registers, reset values and hop counts checked");
+  endtask
+
+  // ring resets at MARK 2, first with a commit held pending, then with traffic running
+  task automatic ring_reset_sequence();
+    logic [31:0] value;
+    ring_packet_t result;
+    bit dropped;
+    int tags [8];
+    longint records_before;
+    longint transfers_before;
+
+    // commit held pending behind a stalled east port
+    force_qready_low = 1'b1;
+    repeat (4) core_tick();
+    if (owed_quads() == 0)
+      fail("ring vectors: no quads in flight at MARK 2");
+    ring_write(0, 32'h0007_0000, 1'b1);
+    ring_write(1, 32'h0007_0000, 1'b1);
+    ring_write(2, 32'h0000_0001, 1'b1);
+    ring_write(3, 32'h1, 1'b1);
+    commit_guard_from = $realtime + 8 * period_ns;
+    commit_guard = 1'b1;
+    ring_read(3, value);
+    if (value[1:0] !== 2'b01)
+      fail($sformatf("ring register 3 reads %h with a commit pending", value));
+    ring_write(0, 32'h1234_5678, 1'b0);
+    ring_write(1, 32'h0bcd_0123, 1'b0);
+    ring_write(2, 32'h0000_0000, 1'b0);
+    ring_write(3, 32'h1, 1'b1);
+    ring_write(5, 32'hffff_ffff, 1'b1);
+    for (int index = 0; index < 4; index++)
+      ring_read(index, value);
+    if (value[1:0] !== 2'b01)
+      fail($sformatf("ring register 3 reads %h with a commit pending", value));
+    if (owed_quads() == 0)
+      fail("ring run: the block emptied with the east port stalled");
+    commit_guard = 1'b0;
+
+    // the ring reset withdraws the commit, and packets sampled in it and at the two edges after it are dropped
+    ring_push('0, RingAssert, tags[0]);
+    ring_push('0, RingKeep, tags[1]);
+    ring_push(make_packet(1'b0, 3'd2, 32'h1111_1111, 4'd0, 1'b0), RingKeep, tags[2]);
+    ring_push(make_packet(1'b1, 3'd0, 32'h0001_0001, 4'd0, 1'b0), RingKeep, tags[3]);
+    ring_push(make_packet(1'b0, 3'd1, 32'h2222_2222, 4'd3, 1'b0), RingKeep, tags[4]);
+    ring_push(make_packet(1'b0, 3'd0, 32'h3333_3333, 4'd0, 1'b0), RingRelease, tags[5]);
+    ring_push(make_packet(1'b1, 3'd2, 32'h0000_0003, 4'd0, 1'b0), RingKeep, tags[6]);
+    ring_push(make_packet(1'b0, 3'd2, 32'h4444_4444, 4'd0, 1'b0), RingKeep, tags[7]);
+    for (int index = 0; index < 8; index++) begin
+      ring_wait(tags[index], result, dropped);
+      if (index >= 2 && index <= 6 && !dropped)
+        fail($sformatf("bench timing: ring packet %0d of the reset sequence was not in the reset window", index));
+      if (index == 7) begin
+        if (dropped || result !== make_packet(1'b0, 3'd2, MaskReset, 4'd15, 1'b1))
+          fail({"first ring packet after the ring reset window: got ", packet_text(result)});
+      end
+    end
+    ring_check_reset_values();
+
+    // the core saw the request drop before the block could empty
+    repeat (40) core_tick();
+    force_qready_low = 1'b0;
+    $display("ring: write during a pending commit refused, ring reset withdrew the commit at clock %0d", edge_count);
+
+    // ring reset alone with traffic running
+    records_before = records_total;
+    transfers_before = transfers_total;
+    ring_push('0, RingAssert, tags[0]);
+    ring_push('0, RingKeep, tags[1]);
+    ring_push(make_packet(1'b0, 3'd0, 32'h5555_5555, 4'd0, 1'b0), RingKeep, tags[2]);
+    ring_push(make_packet(1'b0, 3'd4, 32'h6666_6666, 4'd0, 1'b0), RingKeep, tags[3]);
+    ring_push(make_packet(1'b1, 3'd2, 32'h0000_000f, 4'd0, 1'b0), RingKeep, tags[4]);
+    ring_push(make_packet(1'b0, 3'd1, 32'h7777_7777, 4'd2, 1'b0), RingRelease, tags[5]);
+    ring_push(make_packet(1'b0, 3'd3, 32'h8888_8888, 4'd0, 1'b0), RingKeep, tags[6]);
+    ring_push(make_packet(1'b0, 3'd2, 32'h9999_9999, 4'd0, 1'b0), RingKeep, tags[7]);
+    for (int index = 0; index < 8; index++) begin
+      ring_wait(tags[index], result, dropped);
+      if (index >= 2 && index <= 6 && !dropped)
+        fail($sformatf("bench timing: ring packet %0d of the reset sequence was not in the reset window", index));
+      if (index == 7) begin
+        if (dropped || result !== make_packet(1'b0, 3'd2, MaskReset, 4'd15, 1'b1))
+          fail({"first ring packet after the ring reset window: got ", packet_text(result)});
+      end
+    end
+    if (records_total == records_before || transfers_total == transfers_before)
+      fail("ring run: no traffic on the west or east port during the ring reset");
+    $display("ring: reset in traffic, %0d records and %0d beats passed meanwhile", records_total - records_before,
+             transfers_total - transfers_before);
+    ring_check_reset_values();
+    ring_lock = 1'b0;
+  endtask
+
+  // A commit waits behind the stalled east port when the core reset comes, so the core repeats it after the
+  // reset. The shadows hold the reset configuration, which keeps the stream the same whether or not it does.
+  task automatic commit_before_reset();
+    force_qready_low = 1'b1;
+    ring_write(0, ScissorReset, 1'b1);
+    ring_write(1, ScissorReset, 1'b1);
+    ring_write(2, MaskReset, 1'b1);
+    if (owed_quads() == 0)
+      fail("core_reset vectors: no quads in flight at the first MARK 1");
+    ring_write(3, 32'h1, 1'b1);
+    repeat (10) core_tick();
+    ring_lock = 1'b1;
+    fork
+      begin
+        logic [31:0] value;
+
+        repeat (4) core_tick();
+        force_qready_low = 1'b0;
+        poll_control(0, 1'b1, value);
+        ring_lock = 1'b0;
+        $display("core reset: the commit pending at the reset completed after it at clock %0d", edge_count);
+      end
+    join_none
+  endtask
+
+  // op list
+  task automatic push_idle(int cycles);
+    west_entry_t entry;
+    entry = '0;
+    entry.idle = 1'b1;
+    entry.cycles = 32'(cycles);
+    west_queue.push_back(entry);
+  endtask
+
+  task automatic run_ops();
+    int index;
+    int prim_cursor;
+    int single_count;
+    int expect_count;
+    int mark_resets;
+    logic [7:0] code;
+    logic [23:0] argument;
+    logic [255:0] payload;
+    west_entry_t entry;
+    bit pair;
+    logic [31:0] draw;
+
+    index = 0;
+    prim_cursor = 0;
+    single_count = 0;
+    expect_count = 0;
+    mark_resets = 0;
+    while (index < op_total) begin
+      code = ops[index][287:280];
+      argument = ops[index][279:256];
+      payload = ops[index][255:0];
+      case (code)
+        OpPrim: begin
+          pair = ops[index + 1][287:280] == OpPrim && west_throttle == 0;
+          draw = next_random(plan_seed);
+          if (west_random && draw % 3 == 0)
+            pair = 1'b0;
+          entry = '0;
+          entry.first = 32'(prim_cursor);
+          if (pair) begin
+            entry.valid = 2'b11;
+            entry.second = 32'(prim_cursor + 1);
+            prim_cursor += 2;
+            index += 2;
+          end else begin
+            if (west_random ? draw[4] : single_count % 2 == 1)
+              entry.valid = 2'b10;
+            else
+              entry.valid = 2'b01;
+            entry.second = 32'(prim_cursor);
+            single_count++;
+            prim_cursor++;
+            index++;
+          end
+          west_queue.push_back(entry);
+          if (west_throttle > 0)
+            push_idle(west_throttle);
+          if (west_random && draw[10:8] == 3'd0)
+            push_idle(1 + int'(draw[14:12]));
+        end
+        OpConfig: begin
+          wait_west_idle();
+          wait (!ring_lock);
+          west_throttle = 0;
+          config_commit(payload[95:0]);
+          index++;
+        end
+        OpDrain: begin
+          drain();
+          index++;
+        end
+        OpIdle: begin
+          push_idle(int'(argument));
+          index++;
+        end
+        OpExpect: begin
+          expect_count++;
+          expect_counters(payload, expect_count == expect_total);
+          index++;
+        end
+        OpMark: begin
+          if (argument == 24'd1) begin
+            wait_west_idle();
+            mark_resets++;
+            if (mark_resets == 1)
+              commit_before_reset();
+            // rst_n changes only in the drive slot after a falling clk edge, where the monitor expects it
+            core_tick();
+            first_access_pending = 1'b1;
+            rst_n = 1'b0;
+            fork
+              begin
+                repeat (16) core_tick();
+                rst_n = 1'b1;
+              end
+            join_none
+          end
+          if (argument == 24'd2) begin
+            wait_west_idle();
+            wait (!ring_lock);
+            ring_lock = 1'b1;
+            // the traffic after the mark is spaced out so that it lasts through both ring resets
+            west_throttle = int'(10.0 / period_ns);
+            fork
+              ring_reset_sequence();
+            join_none
+          end
+          index++;
+        end
+        default: fail($sformatf("unknown op %h", code));
+      endcase
+    end
+  endtask
+
+  task automatic report_figures();
+    longint cycles;
+    longint count;
+    longint worst;
+
+    if (test_name == "workload" || test_name == "quads") begin
+      if (window_first < 0 || window_last < window_first || east_start_edge < 0 || east_end_edge < 0)
+        fail("no measured window between MARK 3 and MARK 4");
+      cycles = accept_edge[window_last] - accept_edge[window_first] + 1;
+      count = longint'(window_last - window_first + 1);
+      $display("window: %0d records in %0d clocks at the west port (%s per clock), clocks %0d to %0d", count, cycles,
+               rate_text(count, cycles), accept_edge[window_first], accept_edge[window_last]);
+      if (test_name == "workload") begin
+        longint east_cycles;
+        longint east_count;
+
+        // the input buffer can hide a slow block from the west port for 256 records, so the east side's
+        // figure is taken when the same primitives need clearly more clocks to leave than to enter
+        east_cycles = last_out_edge[east_last] - last_out_edge[east_first];
+        east_count = longint'(east_last - east_first);
+        $display("window: %0d primitives completed in %0d clocks at the east port (%s per clock)", east_count,
+                 east_cycles, rate_text(east_count, east_cycles));
+        if (east_cycles > cycles + 16) begin
+          count = east_count;
+          cycles = east_cycles;
+        end
+        $display("FIGURE prims_per_clock %s", rate_text(count, cycles));
+        $display("FIGURE window_start_ns %0d", longint'(accept_edge[window_first] * period_ns));
+        $display("FIGURE window_end_ns %0d", longint'(accept_edge[window_last] * period_ns) + 1);
+      end else begin
+        cycles = east_end_edge - east_start_edge + 1;
+        count = east_end_count - east_start_count;
+        $display("window: %0d quad records in %0d clocks at the east port, clocks %0d to %0d", count, cycles,
+                 east_start_edge, east_end_edge);
+        $display("FIGURE quads_per_clock %s", rate_text(count, cycles));
+      end
+    end
+
+    if (test_name == "masks") begin
+      int first;
+      int last;
+
+      // a window marked in the vectors wins over the longest stretch with one lane enabled
+      first = -1;
+      last = -1;
+      if (window_first >= 0 && window_last >= window_first) begin
+        lane_window_first = window_first;
+        lane_window_last = window_last;
+      end
+      if (lane_window_first >= 0)
+        for (int index = lane_window_first; index <= lane_window_last; index++)
+          if (prim_quads[index] > 0) begin
+            if (first < 0)
+              first = index;
+            last = index;
+          end
+      if (first < 0 || last - first < 8)
+        fail("masks vectors: no stretch of primitives with one lane enabled");
+      cycles = last_out_edge[last] - last_out_edge[first];
+      count = longint'(last - first);
+      $display("one lane: primitives %0d to %0d completed in %0d clocks", first, last, cycles);
+      $display("FIGURE single_lane_prims_per_clock %s", rate_text(count, cycles));
+      if (count * 100 > cycles * 55)
+        fail($sformatf("one lane enabled completed %s primitives per clock, more than two credits allow",
+                       rate_text(count, cycles)));
+    end
+
+    if (test_name == "latency") begin
+      worst = -1;
+      for (int index = 0; index < prim_total; index++)
+        if (prim_quads[index] > 0 && idle_accept[index]) begin
+          if (first_out_edge[index] - accept_edge[index] > worst)
+            worst = first_out_edge[index] - accept_edge[index];
+        end
+      if (worst < 0)
+        fail("latency vectors: no primitive sent into an idle block");
+      $display("FIGURE latency_cycles %0d", worst);
+    end
+  endtask
+
+  // watchdog
+  initial begin
+    longint last_progress;
+    longint stuck;
+
+    last_progress = -1;
+    stuck = 0;
+    forever begin
+      repeat (1000) @(negedge clk);
+      if (progress == last_progress)
+        stuck += 1000;
+      else
+        stuck = 0;
+      last_progress = progress;
+      if (stuck >= 20000)
+        fail($sformatf("watchdog: nothing moved for %0d clocks at clock %0d (%0d of %0d primitives, %0d of %0d quads)",
+                       stuck, edge_count, next_prim, prim_total, exp_ptr, quad_total));
+      if (edge_count > 2000000)
+        fail("watchdog: run longer than 2000000 clocks");
+    end
+  end
+
+  // run
+  initial begin
+    logic [31:0] values [4];
+
+    setup_run();
+    load_vectors();
+    repeat (40) core_tick();
+    rst_n = 1'b1;
+    wait (ring_ready);
+    repeat (20) core_tick();
+    shadow[0] = ScissorReset;
+    shadow[1] = ScissorReset;
+    shadow[2] = MaskReset;
+    for (int index = 0; index < 4; index++)
+      snapshot_value[index] = 32'd0;
+
+    if (test_name == "ring")
+      ring_register_tests();
+    run_ops();
+
+    // every quad out, nothing more after it
+    settle();
+    take_snapshot(values);
+    compare_counters("final snapshot", values);
+    force_qready_high = 1'b1;
+    repeat (100) core_tick();
+    if (next_prim != prim_total || exp_ptr != quad_total)
+      fail($sformatf("run ended with %0d of %0d primitives accepted and %0d of %0d quads compared", next_prim,
+                     prim_total, exp_ptr, quad_total));
+    $display("summary: %0d primitives, %0d quads compared, %0d dropped by %0d core resets, %0d beats offered again",
+             prim_total, quad_total - dropped_quads, dropped_quads, core_resets, void_count);
+    if (test_name == "core_reset")
+      $display("core reset: a record waiting through the reset was taken %0d clocks after the release",
+               first_access_worst);
+    $display("west: %0d clocks with a beat offered and prim_ready low", west_waits);
+    report_figures();
+    $display("clocks %0d", edge_count);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
