@@ -18,8 +18,7 @@ module rast_block_test #(
   input  logic [8:0]                             id,
   input  logic [48:0]                            depth_origin,
   input  logic [2:0][35:0]                       depth_step,
-  input  logic [1:0][35:0]                       depth_column,
-  input  logic [1:0][35:0]                       depth_row,
+  input  logic [PIXELS_PER_CLOCK/4-1:0][36:0]   depth_offset,
   input  logic                                   block_ready,
   output logic                                   block_valid,
   output logic                                   block_last,
@@ -159,8 +158,7 @@ module rast_block_test #(
     .step_select (step_select),
     .origin      (depth_origin),
     .step        (depth_step),
-    .column_offset (depth_column),
-    .row_offset    (depth_row),
+    .quad_offset (depth_offset),
     .depth       (depth)
   );
 

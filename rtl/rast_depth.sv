@@ -7,27 +7,24 @@ module rast_depth #(
   input  logic [2:0]                   step_select,
   input  logic [48:0]                  origin,
   input  logic [2:0][35:0]             step,
-  input  logic [1:0][35:0]             column_offset,
-  input  logic [1:0][35:0]             row_offset,
+  input  logic [2*QUAD_ROWS-1:0][36:0] quad_offset,
   output logic [2*QUAD_ROWS-1:0][23:0] depth
 );
 
   localparam int QUADS = 2 * QUAD_ROWS;
 
-  logic [48:0]      value;
-  logic [2:0][35:0] step_value;
-  logic [1:0][35:0] column_step;
-  logic [35:0]      chosen_step;
-  logic [48:0]      quad_offset_x [2];
-  logic [48:0]      quad_offset_y [2];
-  logic [48:0]      quad_value [QUADS];
+  logic [48:0]            value;
+  logic [2:0][35:0]       step_value;
+  logic [QUADS-1:0][36:0] offset;
+  logic [35:0]            chosen_step;
+  logic [48:0]            quad_value [QUADS];
 
   // Z + 1 at the upper-left pixel of the current pass relative to the unclipped origin quad, stepped exactly
   always_ff @(posedge clk) begin
     if (load) begin
       value <= origin;
       step_value <= step;
-      column_step <= column_offset;
+      offset <= quad_offset;
     end else if (advance) begin
       value <= value + 49'($signed(chosen_step));
     end
@@ -39,38 +36,10 @@ module rast_depth #(
       chosen_step = chosen_step | (step_value[k] & {36{step_select[k]}});
   end
 
-  // offset of each quad from the unclipped origin quad, whole quads of clip shift included
-  assign quad_offset_x[0] = 49'($signed(column_step[0]));
-  assign quad_offset_x[1] = 49'($signed(column_step[1]));
-
-  if (QUAD_ROWS == 2) begin : second_row
-    logic [1:0][35:0] row_step;
-
-    always_ff @(posedge clk) begin
-      if (load)
-        row_step <= row_offset;
-    end
-
-    assign quad_offset_y[0] = 49'($signed(row_step[0]));
-    assign quad_offset_y[1] = 49'($signed(row_step[1]));
-  end else begin : one_row
-    logic [35:0] row_step;
-    logic        unused_row;
-
-    always_ff @(posedge clk) begin
-      if (load)
-        row_step <= row_offset[0];
-    end
-
-    assign unused_row = ^row_offset[1];
-    assign quad_offset_y[0] = 49'($signed(row_step));
-    assign quad_offset_y[1] = '0;
-  end
-
   // round half up and clamp to 24-bit unorm
   always_comb begin
     for (int q = 0; q < QUADS; q++) begin
-      quad_value[q] = value + quad_offset_x[q%2] + quad_offset_y[q/2];
+      quad_value[q] = value + 49'($signed(offset[q]));
       if (quad_value[q][48])
         depth[q] = 24'd0;
       else if (|quad_value[q][47:25])

@@ -93,8 +93,7 @@ module rast_lane #(
   logic [8:0]                             id;
   logic [48:0]                            depth_origin;
   logic [2:0][35:0]                       depth_step;
-  logic [1:0][35:0]                       depth_column;
-  logic [1:0][35:0]                       depth_row;
+  logic [QUADS-1:0][36:0]                 depth_offset;
 
   rast_setup #(
     .PIXELS_PER_CLOCK (PIXELS_PER_CLOCK)
@@ -123,8 +122,7 @@ module rast_lane #(
     .id              (id),
     .depth_origin    (depth_origin),
     .depth_step      (depth_step),
-    .depth_column    (depth_column),
-    .depth_row       (depth_row),
+    .depth_offset    (depth_offset),
     .contract_error  (cfg_contract_error)
   );
 
@@ -160,8 +158,7 @@ module rast_lane #(
     .id              (id),
     .depth_origin    (depth_origin),
     .depth_step      (depth_step),
-    .depth_column    (depth_column),
-    .depth_row       (depth_row),
+    .depth_offset    (depth_offset),
     .block_ready     (block_ready),
     .block_valid     (block_valid),
     .block_last      (block_last),

@@ -9,8 +9,8 @@ module rast_lane_input (
   input  logic         record_ready
 );
 
-  // The head always sits in entry 0, so setup reads a register and not a multiplexer. Free entries
-  // load the bus every clock and only the valid bits wait for the take strobe.
+  // the head always sits in entry 0, so setup reads a register and not a multiplexer, and free
+  // entries load the bus every clock so that only the valid bits wait for the take strobe
 
   logic [248:0] head;
   logic [248:0] second;

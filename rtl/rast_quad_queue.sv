@@ -21,7 +21,7 @@ module rast_quad_queue #(
 );
 
   // holding register
-  // A block that cannot enter waits here, so the block test stalls on a register and not on the pop.
+  // a block that cannot enter waits here, so the block test stalls on a register and not on the pop
 
   logic                   hold_valid;
   logic                   hold_last;
@@ -89,8 +89,8 @@ module rast_quad_queue #(
   end
 
   // queue state
-  // Flags are kept by distance from the oldest entry, so the heads leave straight from registers.
-  // Data stays in place in a circular buffer and only the pointers move.
+  // flags are kept by distance from the oldest entry, so the heads leave straight from registers,
+  // while the data stays in place in a circular buffer and only the pointers move
 
   logic [7:0] visible;
   logic [7:0] ended;
@@ -118,7 +118,7 @@ module rast_quad_queue #(
       for (int n = r + 1; n <= QUADS; n++)
         below_need[r] = below_need[r] | need[n];
     end
-    // room[t]: at least t entries free lower this clock's pops
+    // room[t]: at least t entries free before this clock's pops
     for (int t = 0; t < 5; t++) begin
       room[t] = 1'b0;
       for (int o = 0; o <= 8 - t; o++)
@@ -128,7 +128,7 @@ module rast_quad_queue #(
 
   // new flags by distance, for the ranks that land there and for the held entry
 
-  // A block may land past distance 7 when this clock's pops make room, so the distances run to 11.
+  // a block may land past distance 7 when this clock's pops make room, so the distances run to 11
   logic [11:0] land;
   logic [11:0] land_visible;
   logic [11:0] land_end;
@@ -267,8 +267,8 @@ module rast_quad_queue #(
   end
 
   // entry data
-  // Each entry sits behind its own clock gate. The write enable follows the pop, which arrives late,
-  // and a gate enable avoids fanning it out to the data registers.
+  // each entry sits behind its own clock gate, because the write enable follows the late pop and a
+  // gate enable avoids fanning it out to the data registers
 
   logic [62:0] entry_data [8];
 

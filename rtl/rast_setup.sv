@@ -25,8 +25,7 @@ module rast_setup #(
   output logic [8:0]                             id,
   output logic [48:0]                            depth_origin,
   output logic [2:0][35:0]                       depth_step,
-  output logic [1:0][35:0]                       depth_column,
-  output logic [1:0][35:0]                       depth_row,
+  output logic [PIXELS_PER_CLOCK/4-1:0][36:0]   depth_offset,
   output logic                                   contract_error
 );
 
@@ -44,10 +43,10 @@ module rast_setup #(
   logic               y_less_01;
   logic               y_less_02;
   logic               y_less_12;
-  logic signed [23:0] x_min;
-  logic signed [23:0] x_max;
-  logic signed [23:0] y_min;
-  logic signed [23:0] y_max;
+  logic signed [16:0] low_x [3];
+  logic signed [16:0] high_x [3];
+  logic signed [16:0] low_y [3];
+  logic signed [16:0] high_y [3];
   logic signed [16:0] box_x0;
   logic signed [16:0] box_x1;
   logic signed [16:0] box_y0;
@@ -68,16 +67,21 @@ module rast_setup #(
   assign y_less_02 = vertex_y[0] < vertex_y[2];
   assign y_less_12 = vertex_y[1] < vertex_y[2];
 
-  assign x_min = (x_less_01 & x_less_02) ? vertex_x[0] : (!x_less_01 & x_less_12) ? vertex_x[1] : vertex_x[2];
-  assign x_max = (!x_less_01 & !x_less_02) ? vertex_x[0] : (x_less_01 & !x_less_12) ? vertex_x[1] : vertex_x[2];
-  assign y_min = (y_less_01 & y_less_02) ? vertex_y[0] : (!y_less_01 & y_less_12) ? vertex_y[1] : vertex_y[2];
-  assign y_max = (!y_less_01 & !y_less_02) ? vertex_y[0] : (y_less_01 & !y_less_12) ? vertex_y[1] : vertex_y[2];
+  // first and last pixel centre inside the extent: both roundings are monotonic, so each vertex is
+  // rounded in parallel with the comparisons and the extreme one is selected afterwards
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      low_x[k] = 17'((25'(vertex_x[k]) + 25'sd127) >>> 8);
+      high_x[k] = 17'((25'(vertex_x[k]) - 25'sd128) >>> 8);
+      low_y[k] = 17'((25'(vertex_y[k]) + 25'sd127) >>> 8);
+      high_y[k] = 17'((25'(vertex_y[k]) - 25'sd128) >>> 8);
+    end
+  end
 
-  // first and last pixel centre inside the extent
-  assign box_x0 = 17'((25'(x_min) + 25'sd127) >>> 8);
-  assign box_x1 = 17'((25'(x_max) - 25'sd128) >>> 8);
-  assign box_y0 = 17'((25'(y_min) + 25'sd127) >>> 8);
-  assign box_y1 = 17'((25'(y_max) - 25'sd128) >>> 8);
+  assign box_x0 = (x_less_01 & x_less_02) ? low_x[0] : (!x_less_01 & x_less_12) ? low_x[1] : low_x[2];
+  assign box_x1 = (!x_less_01 & !x_less_02) ? high_x[0] : (x_less_01 & !x_less_12) ? high_x[1] : high_x[2];
+  assign box_y0 = (y_less_01 & y_less_02) ? low_y[0] : (!y_less_01 & y_less_12) ? low_y[1] : low_y[2];
+  assign box_y1 = (!y_less_01 & !y_less_02) ? high_y[0] : (y_less_01 & !y_less_12) ? high_y[1] : high_y[2];
 
   // A + B + 2C + 1, the origin terms of the depth and its rounding
   assign plane_sum = 34'($signed(record[175:144])) + 34'($signed(record[207:176])) + 34'($signed({record[239:208], 1'b1}));
@@ -125,8 +129,8 @@ module rast_setup #(
   end
 
   // stage 2: contract check, scissor clip, products at the unclipped origin quad
-  // The products start from registers here and end in carry-save form, so that no stage holds a
-  // whole multiplier. Stage 3 adds the rows and moves the origin to the clipped box.
+  // the products start from registers here and end in carry-save form, so that no stage holds a
+  // whole multiplier, and stage 3 adds the rows and moves the origin to the clipped box
 
   logic signed [16:0] span_x;
   logic signed [16:0] span_y;
@@ -182,16 +186,34 @@ module rast_setup #(
   assign origin_y = s1_box_y0[14:1];
 
   // radix-4 booth rows, two products a row set, one row of carry-in bits per product
-  function automatic logic [48:0] booth_row(input logic [48:0] multiplicand, input logic [2:0] bits, input logic negate);
+  // a row keeps its bits up to the sign at bit top with the sign inverted, which drops the sign
+  // extension and leaves a constant that is added once in the first carry-in row
+  function automatic logic [48:0] booth_row(input logic [48:0] multiplicand, input logic [2:0] bits, input logic negate, input int top);
     logic one;
     logic two;
     logic [48:0] magnitude;
+    logic [48:0] row;
     one = bits[1] ^ bits[0];
     two = (bits[2] & !bits[1] & !bits[0]) | (!bits[2] & bits[1] & bits[0]);
     magnitude = ({49{one}} & multiplicand) | ({49{two}} & {multiplicand[47:0], 1'b0});
-    return magnitude ^ {49{bits[2] ^ negate}};
+    row = magnitude ^ {49{bits[2] ^ negate}};
+    for (int b = 0; b < 49; b++) begin
+      if (b > top)
+        row[b] = 1'b0;
+      else if (b == top)
+        row[b] = !row[b];
+    end
+    return row;
   endfunction
 
+  // minus the dropped signs of two products of seven rows each, the sign of row d at bit top + 2d + shift
+  function automatic logic [48:0] sign_constant(input int top, input int shift);
+    logic [48:0] total;
+    total = '0;
+    for (int d = 0; d < 7; d++)
+      total = total - (49'd2 << (top + 2*d + shift));
+    return total;
+  endfunction
 
   // one level of 3:2 compression over the first count rows
   function automatic logic [16:0][48:0] compress(input logic [16:0][48:0] row, input int count);
@@ -236,11 +258,12 @@ module rast_setup #(
       edge_digits_y[k] = {14'(s1_edge_y[k]), 1'b0};
       edge_rows[k] = '0;
       for (int d = 0; d < 7; d++) begin
-        edge_rows[k][d] = booth_row(49'($signed(to_origin_y[k])), edge_digits_x[k][2*d +: 3], 1'b0) << (2*d);
-        edge_rows[k][7+d] = booth_row(49'($signed(to_origin_x[k])), edge_digits_y[k][2*d +: 3], 1'b1) << (2*d);
+        edge_rows[k][d] = booth_row(49'($signed(to_origin_y[k])), edge_digits_x[k][2*d +: 3], 1'b0, 13) << (2*d);
+        edge_rows[k][7+d] = booth_row(49'($signed(to_origin_x[k])), edge_digits_y[k][2*d +: 3], 1'b1, 13) << (2*d);
         edge_rows[k][14][2*d] = edge_digits_x[k][2*d+2];
         edge_rows[k][15][2*d] = !edge_digits_y[k][2*d+2];
       end
+      edge_rows[k][14] = edge_rows[k][14] | sign_constant(13, 0);
       count = 16;
       for (int level = 0; level < 4; level++) begin
         edge_rows[k] = compress(edge_rows[k], count);
@@ -253,11 +276,12 @@ module rast_setup #(
     area_digits_y = {14'(s1_edge_y[2]), 1'b0};
     area_rows = '0;
     for (int d = 0; d < 7; d++) begin
-      area_rows[d] = booth_row(49'(s1_edge_y[0]), area_digits_x[2*d +: 3], 1'b0) << (2*d);
-      area_rows[7+d] = booth_row(49'(s1_edge_x[0]), area_digits_y[2*d +: 3], 1'b1) << (2*d);
+      area_rows[d] = booth_row(49'(s1_edge_y[0]), area_digits_x[2*d +: 3], 1'b0, 13) << (2*d);
+      area_rows[7+d] = booth_row(49'(s1_edge_x[0]), area_digits_y[2*d +: 3], 1'b1, 13) << (2*d);
       area_rows[14][2*d] = area_digits_x[2*d+2];
       area_rows[15][2*d] = !area_digits_y[2*d+2];
     end
+    area_rows[14] = area_rows[14] | sign_constant(13, 0);
     count = 16;
     for (int level = 0; level < 5; level++) begin
       area_rows = compress(area_rows, count);
@@ -269,11 +293,12 @@ module rast_setup #(
     depth_digits_y = {origin_y, 1'b0};
     depth_rows = '0;
     for (int d = 0; d < 7; d++) begin
-      depth_rows[d] = booth_row(49'($signed(s1_plane_a)), depth_digits_x[2*d +: 3], 1'b0) << (2*d+2);
-      depth_rows[7+d] = booth_row(49'($signed(s1_plane_b)), depth_digits_y[2*d +: 3], 1'b0) << (2*d+2);
+      depth_rows[d] = booth_row(49'($signed(s1_plane_a)), depth_digits_x[2*d +: 3], 1'b0, 32) << (2*d+2);
+      depth_rows[7+d] = booth_row(49'($signed(s1_plane_b)), depth_digits_y[2*d +: 3], 1'b0, 32) << (2*d+2);
       depth_rows[14][2*d+2] = depth_digits_x[2*d+2];
       depth_rows[15][2*d+2] = depth_digits_y[2*d+2];
     end
+    depth_rows[14] = depth_rows[14] | sign_constant(32, 2);
     depth_rows[16] = 49'($signed(s1_plane_sum));
     count = 17;
     for (int level = 0; level < 5; level++) begin
@@ -300,6 +325,8 @@ module rast_setup #(
   logic [2:0][48:0]          s2_depth_sum;
   logic [31:0]               s2_plane_a;
   logic [31:0]               s2_plane_b;
+  logic [33:0]               s2_plane_a3;
+  logic [33:0]               s2_plane_b3;
   logic [8:0]                s2_id;
 
   always_ff @(posedge clk) begin
@@ -332,6 +359,8 @@ module rast_setup #(
       end
       s2_plane_a <= s1_plane_a;
       s2_plane_b <= s1_plane_b;
+      s2_plane_a3 <= 34'($signed(s1_plane_a)) + 34'($signed({s1_plane_a, 1'b0}));
+      s2_plane_b3 <= 34'($signed(s1_plane_b)) + 34'($signed({s1_plane_b, 1'b0}));
       s2_id <= s1_id;
     end
   end
@@ -348,10 +377,12 @@ module rast_setup #(
   logic [15:0]        multiple_x [3][10];
   logic [15:0]        multiple_y [3][10];
   logic [15:0]        row_step [3];
+  logic [15:0]        column_term [3][4];
+  logic [15:0]        row_term [3][PIXEL_ROWS];
   logic [35:0]        depth_x;
   logic [35:0]        depth_y;
-  logic [35:0]        quad_step_x [5];
-  logic [35:0]        quad_step_y [5];
+  logic [36:0]        quad_step_x [5];
+  logic [36:0]        quad_step_y [5];
 
   assign area = s2_area_sum[0] + s2_area_sum[1] + s2_area_sum[2];
   assign reversed_winding = area[23];
@@ -364,8 +395,8 @@ module rast_setup #(
       else
         top_left[k] = (s2_edge_y[k] < 13'sd0) | ((s2_edge_y[k] == 13'sd0) & (s2_edge_x[k] > 13'sd0));
 
-      // The edges keep their order on a reversed winding and the block test inverts the sign instead.
-      // A value that is not top-left loses one unit, which moves the upper bits only when the low byte is zero.
+      // the edges keep their order on a reversed winding and the block test inverts the sign instead
+      // a value that is not top-left loses one unit, which moves the upper bits only when the low byte is zero
       bias[k] = !(top_left[k] ^ reversed_winding);
       edge_value[k] = s2_edge_sum[k][0] + s2_edge_sum[k][1] + s2_edge_sum[k][2] + s2_edge_sum[k][3];
       edge_below[k] = s2_edge_sum[k][0] + s2_edge_sum[k][1] + s2_edge_sum[k][2] + s2_edge_sum[k][3] + 24'hffff00;
@@ -392,8 +423,12 @@ module rast_setup #(
       multiple_y[k][9] = multiple_y[k][8] + multiple_y[k][1];
 
       // pixel p sits at column p % 4 and row p / 4 of the pass, shifted by the clip in whole quads
+      for (int u = 0; u < 4; u++)
+        column_term[k][u] = multiple_y[k][u + 2*s2_shift_x];
+      for (int v = 0; v < PIXEL_ROWS; v++)
+        row_term[k][v] = multiple_x[k][v + 2*s2_shift_y];
       for (int p = 0; p < PIXELS_PER_CLOCK; p++)
-        edge_offset[k][p] = multiple_x[k][p/4 + 2*s2_shift_y] - multiple_y[k][p%4 + 2*s2_shift_x];
+        edge_offset[k][p] = row_term[k][p/4] - column_term[k][p%4];
 
       row_step[k] = 16'(s2_edge_x[k]) <<< ROW_SHIFT;
       edge_step[k][0] = row_step[k];
@@ -411,21 +446,20 @@ module rast_setup #(
   assign depth_step[1] = (PASSES == 2) ? depth_x - depth_y : depth_x;
   assign depth_step[2] = depth_y - depth_x;
 
+  // offset of each quad of a pass from the unclipped origin quad, 0 to 4 quads on each axis
   always_comb begin
     quad_step_x[0] = '0;
     quad_step_y[0] = '0;
-    quad_step_x[1] = 36'($signed(s2_plane_a)) <<< 2;
-    quad_step_y[1] = 36'($signed(s2_plane_b)) <<< 2;
-    quad_step_x[2] = quad_step_x[1] <<< 1;
-    quad_step_y[2] = quad_step_y[1] <<< 1;
-    quad_step_x[3] = quad_step_x[1] + quad_step_x[2];
-    quad_step_y[3] = quad_step_y[1] + quad_step_y[2];
-    quad_step_x[4] = quad_step_x[1] <<< 2;
-    quad_step_y[4] = quad_step_y[1] <<< 2;
-    for (int q = 0; q < 2; q++) begin
-      depth_column[q] = quad_step_x[32'(s2_shift_x) + q];
-      depth_row[q] = quad_step_y[32'(s2_shift_y) + q];
-    end
+    quad_step_x[1] = 37'($signed(s2_plane_a)) <<< 2;
+    quad_step_y[1] = 37'($signed(s2_plane_b)) <<< 2;
+    quad_step_x[2] = 37'($signed(s2_plane_a)) <<< 3;
+    quad_step_y[2] = 37'($signed(s2_plane_b)) <<< 3;
+    quad_step_x[3] = 37'($signed(s2_plane_a3)) <<< 2;
+    quad_step_y[3] = 37'($signed(s2_plane_b3)) <<< 2;
+    quad_step_x[4] = 37'($signed(s2_plane_a)) <<< 4;
+    quad_step_y[4] = 37'($signed(s2_plane_b)) <<< 4;
+    for (int q = 0; q < PIXELS_PER_CLOCK / 4; q++)
+      depth_offset[q] = quad_step_x[32'(s2_shift_x) + q % 2] + quad_step_y[32'(s2_shift_y) + q / 2];
   end
 
   assign reversed = reversed_winding;
