@@ -141,6 +141,8 @@ module rast_tb;
   logic [255:0] prim_record [MaxPrims];
   int prim_quads [MaxPrims];
   int prim_first [MaxPrims + 1];
+  int prim_blocks [MaxPrims];
+  int prim_block_quads [MaxPrims][4];
   int quad_owner [MaxQuads];
   int op_total = 0;
   int prim_total = 0;
@@ -270,6 +272,95 @@ module rast_tb;
     #(period_ns * 0.1);
   endtask
 
+  // blocks walked for a primitive and the quads of each, no blocks when it yields none
+  task automatic walk_blocks(input logic [255:0] record, input logic [31:0] scissor_x, input logic [31:0] scissor_y,
+                             input int first, input int count, output int blocks, output int quads [4]);
+    int low [2];
+    int high [2];
+    int origin [2];
+    int columns [2];
+    int vertex;
+    int block;
+
+    blocks = 0;
+    for (int index = 0; index < 4; index++)
+      quads[index] = 0;
+    for (int axis = 0; axis < 2; axis++) begin
+      for (int k = 0; k < 3; k++) begin
+        vertex = int'($signed(record[48 * k + 24 * axis +: 24]));
+        if (k == 0 || vertex < low[axis])
+          low[axis] = vertex;
+        if (k == 0 || vertex > high[axis])
+          high[axis] = vertex;
+      end
+      low[axis] = (low[axis] + 127) >>> 8;
+      high[axis] = (high[axis] - 128) >>> 8;
+      if ((high[axis] >>> 1) - (low[axis] >>> 1) + 1 > 4)
+        return;
+      if (low[axis] < int'(axis == 0 ? scissor_x[13:0] : scissor_y[13:0]))
+        low[axis] = int'(axis == 0 ? scissor_x[13:0] : scissor_y[13:0]);
+      if (high[axis] > int'(axis == 0 ? scissor_x[29:16] : scissor_y[29:16]))
+        high[axis] = int'(axis == 0 ? scissor_x[29:16] : scissor_y[29:16]);
+      if (low[axis] > high[axis])
+        return;
+      origin[axis] = low[axis] >>> 1;
+      columns[axis] = (high[axis] >>> 1) >= origin[axis] + 2 ? 2 : 1;
+    end
+    blocks = columns[0] * columns[1];
+    for (int quad = first; quad < first + count; quad++) begin
+      block = (int'(out_words[quad + 1][25:13]) - origin[1] >= 2 ? columns[0] : 0)
+            + (int'(out_words[quad + 1][12:0]) - origin[0] >= 2 ? 1 : 0);
+      quads[block]++;
+    end
+  endtask
+
+  // Clock of the last pop of each primitive of a beat taken into an idle block, with the first block pushed in
+  // clock 0. Every lane walks one block a clock and holds back the newest entry of an open primitive. The merge
+  // takes four entries a clock in primitive order and moves on in the same clock after an end.
+  task automatic ideal_pops(input int first, input int count, output int last [2]);
+    int visible_at [2][16];
+    int entries [2];
+    int next_push;
+    int taken [2];
+    int current;
+    int slots;
+    int from_lane;
+
+    for (int member = 0; member < count; member++) begin
+      entries[member] = 0;
+      taken[member] = 0;
+      for (int block = 0; block < prim_blocks[first + member]; block++) begin
+        next_push = prim_blocks[first + member] - 1;
+        for (int later = prim_blocks[first + member] - 2; later > block; later--)
+          if (prim_block_quads[first + member][later] > 0)
+            next_push = later;
+        for (int entry = 0; entry < prim_block_quads[first + member][block]; entry++) begin
+          visible_at[member][entries[member]] =
+              (entry == prim_block_quads[first + member][block] - 1 ? next_push : block) + 1;
+          entries[member]++;
+        end
+      end
+    end
+
+    current = 0;
+    for (int clock = 1; current < count && clock < 64; clock++) begin
+      slots = 4;
+      while (current < count && slots > 0) begin
+        from_lane = 0;
+        while (slots > 0 && from_lane < 4 && taken[current] < entries[current]
+               && visible_at[current][taken[current]] <= clock) begin
+          taken[current]++;
+          from_lane++;
+          slots--;
+        end
+        if (taken[current] < entries[current])
+          break;
+        last[current] = clock;
+        current++;
+      end
+    end
+  endtask
+
   // vectors
   task automatic load_vectors();
     string in_path;
@@ -280,6 +371,8 @@ module rast_tb;
     int prim_index;
     logic [7:0] code;
     logic [7:0] lane_mask;
+    logic [31:0] scissor_x;
+    logic [31:0] scissor_y;
     bit single_lane;
     int run_start;
     int best_length;
@@ -306,6 +399,8 @@ module rast_tb;
     prim_index = 0;
     quad_index = 0;
     lane_mask = 8'hff;
+    scissor_x = ScissorReset;
+    scissor_y = ScissorReset;
     single_lane = 1'b0;
     run_start = -1;
     best_length = 0;
@@ -319,6 +414,8 @@ module rast_tb;
         prim_record[prim_index] = ops[index][255:0];
         prim_quads[prim_index] = int'(ops[index][279:256]);
         prim_first[prim_index] = quad_index;
+        walk_blocks(prim_record[prim_index], scissor_x, scissor_y, quad_index, prim_quads[prim_index],
+                    prim_blocks[prim_index], prim_block_quads[prim_index]);
         for (int quad = 0; quad < prim_quads[prim_index]; quad++) begin
           if (quad_index >= MaxQuads)
             fail("too many quads in the vectors");
@@ -337,11 +434,19 @@ module rast_tb;
         run_start = -1;
         if (code == OpConfig && ops[index][71:64] != 8'h00)
           lane_mask = ops[index][71:64];
+        if (code == OpConfig) begin
+          scissor_x = ops[index][31:0];
+          scissor_y = ops[index][63:32];
+        end
         if (code == OpConfig)
           single_lane = $countones(lane_mask) == 1;
         if (code == OpExpect)
           expect_total++;
       end else if (code == OpMark) begin
+        if (ops[index][279:256] == 24'd1) begin
+          scissor_x = ScissorReset;
+          scissor_y = ScissorReset;
+        end
         if (ops[index][279:256] == 24'd3)
           window_first = prim_index;
         if (ops[index][279:256] == 24'd4)
@@ -898,11 +1003,29 @@ module rast_tb;
     commit_guard = 1'b0;
   endtask
 
+  // The read registers keep the last capture until the acknowledge has come back through two ring flops, so
+  // counters read in the two ring clocks after the request still show it.
   task automatic take_snapshot(output logic [31:0] values [4]);
     logic [31:0] value;
+    ring_packet_t result;
+    bit dropped;
+    int tags [4];
 
-    ring_write(3, 32'h2, 1'b1);
-    poll_control(1, 1'b1, value);
+    ring_push(make_packet(1'b1, 3'd3, 32'h2, 4'd0, 1'b0), RingKeep, tags[0]);
+    ring_push(make_packet(1'b0, 3'd4, next_random(ring_seed), 4'd0, 1'b0), RingKeep, tags[1]);
+    ring_push(make_packet(1'b0, 3'd5, next_random(ring_seed), 4'd0, 1'b0), RingKeep, tags[2]);
+    ring_push(make_packet(1'b0, 3'd3, next_random(ring_seed), 4'd0, 1'b0), RingKeep, tags[3]);
+    for (int index = 0; index < 4; index++) begin
+      ring_wait(tags[index], result, dropped);
+      if (dropped || result.ack !== 1'b1)
+        fail({"snapshot request or the reads behind it: got ", packet_text(result)});
+      if (index >= 1 && index <= 2 && snapshot_known && result.data !== snapshot_value[index - 1])
+        fail($sformatf("ring register %0d reads %h %0d ring clocks after a snapshot request, expected %h",
+                       index + 3, result.data, index, snapshot_value[index - 1]));
+      if (index == 3 && result.data[1] !== 1'b1)
+        fail($sformatf("ring register 3 reads %h right after setting bit 1", result.data));
+    end
+    poll_control(1, 1'b0, value);
     snapshot_known = 1'b0;
     for (int index = 0; index < 4; index++)
       ring_read(index + 4, values[index]);
@@ -1313,6 +1436,10 @@ module rast_tb;
     longint cycles;
     longint count;
     longint worst;
+    longint base;
+    int walked;
+    int members;
+    int last [2];
 
     if (test_name == "workload" || test_name == "quads") begin
       if (window_first < 0 || window_last < window_first || east_start_edge < 0 || east_end_edge < 0)
@@ -1386,6 +1513,35 @@ module rast_tb;
       if (worst < 0)
         fail("latency vectors: no primitive sent into an idle block");
       $display("FIGURE latency_cycles %0d", worst);
+
+      // Beats taken into an idle block must end as the block walk and the merge allow, counted from the
+      // fastest single primitive of one block.
+      base = -1;
+      for (int index = 0; index < prim_total; index++)
+        if (prim_quads[index] > 0 && idle_accept[index] && prim_blocks[index] == 1
+            && (index + 1 == prim_total || accept_edge[index + 1] != accept_edge[index]))
+          if (base < 0 || last_out_edge[index] - accept_edge[index] < base)
+            base = last_out_edge[index] - accept_edge[index];
+      if (base < 0)
+        fail("latency vectors: no one-block primitive sent alone into an idle block");
+      walked = 0;
+      for (int index = 0; index < prim_total; index++) begin
+        if (!idle_accept[index])
+          continue;
+        members = (index + 1 < prim_total && accept_edge[index + 1] == accept_edge[index]) ? 2 : 1;
+        if (prim_quads[index] == 0 || prim_quads[index + members - 1] == 0)
+          continue;
+        ideal_pops(index, members, last);
+        for (int member = 0; member < members; member++) begin
+          if (last_out_edge[index + member] - accept_edge[index] > base + last[member] - 1)
+            fail($sformatf("primitive %0d of an idle beat ended %0d clocks after the handshake, the walk allows %0d",
+                           index + member, last_out_edge[index + member] - accept_edge[index],
+                           base + last[member] - 1));
+          walked++;
+        end
+      end
+      $display("latency: %0d primitives of idle beats ended as the walk allows, one block alone after %0d clocks",
+               walked, base);
     end
   endtask
 

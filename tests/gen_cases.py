@@ -35,6 +35,12 @@ LATE_END = ((2085, 1949), (-94, -27), (697, 631))
 # one covered quad, in block (1,1) of a 4x4-quad box
 LAST_BLOCK_ONLY = ((1811, 1918), (-59, 24), (1949, 1924))
 
+# four covered quads in one block
+ONE_BLOCK = ((153, 153), (1139, 153), (153, 1139))
+
+# four blocks holding 4, 3, 1 and 1 covered quads
+FOUR_THREE_ONE_ONE = ((157, 205), (2044, 499), (713, 1580))
+
 
 def fixed(value):
     return int(round(value * 256))
@@ -349,8 +355,50 @@ def latency():
         run.random_prim(null_rate=0)
         run.drain()
         run.idle(30)
+
+    # two full blocks in a row, then two half blocks, once through each lane
+    for lane in range(8):
+        x = 2 * run.rng.randrange(0, 8185)
+        y = 2 * run.rng.randrange(0, 8185)
+        run.tri(x, y, x + 8.4, y, x + 4.2, y + 8.4)
+        run.drain()
+        run.idle(30)
+
+    # Beats of two, where the first record takes every merge slot of a clock while the second pushes its first
+    # two blocks. The single record in the middle moves the pairs onto the other lanes.
+    for pair in range(9):
+        x = 2 * run.rng.randrange(0, 8180)
+        y = 2 * run.rng.randrange(0, 8185)
+        run.offset(ONE_BLOCK, x, y)
+        if pair != 4:
+            run.offset(FOUR_THREE_ONE_ONE, x + 8, y)
+        run.drain()
+        run.idle(30)
     run.expect()
     return run
+
+
+def sliver(run):
+    rng = run.rng
+    while True:
+        px = rng.randrange(0, 16384)
+        py = rng.randrange(0, 16384)
+        centre = (256 * px + 128, 256 * py + 128)
+        steps = [(rng.randrange(1, 65), 0), (rng.randrange(-600, 601), 1)]
+        swap = rng.random() < 0.5
+        flip_x = rng.choice((1, -1))
+        flip_y = rng.choice((1, -1))
+        vertices = [centre]
+        for dx, dy in steps:
+            if swap:
+                dx, dy = dy, dx
+            vertices.append((centre[0] + flip_x * dx, centre[1] + flip_y * dy))
+        turn = rng.randrange(0, 3)
+        vertices = vertices[turn:] + vertices[:turn]
+        record = pack_primitive(vertices, 0, 0, 0, 0)
+        outcome = rasterize(record, run.core.config)
+        if outcome.quads and not outcome.out_of_contract:
+            return run.raw(vertices)
 
 
 def straddle(run, x, y, count):
@@ -474,12 +522,31 @@ def masks():
     for _ in range(10):
         run.random_prim()
     run.config(mask=0x7f)
-    for _ in range(7):
+    for _ in range(20):
         run.random_prim()
     run.config(mask=0x00)
     run.config(mask=0x81)
     for _ in range(12):
         run.random_prim()
+    run.expect()
+
+    # each lane alone, then each pair of lanes, so that every lane follows every other in both lane orders
+    for first in range(8):
+        run.config(mask=1 << first)
+        for _ in range(3):
+            run.random_prim()
+        for second in range(first + 1, 8):
+            run.config(mask=(1 << first) | (1 << second))
+            for _ in range(4):
+                run.random_prim()
+    run.expect()
+
+    # measured window with one lane
+    run.config(mask=0x04)
+    run.mark(MARK_WINDOW_START)
+    for _ in range(100):
+        run.random_prim(max_quads=1, null_rate=0)
+    run.mark(MARK_WINDOW_END)
     run.expect()
     return run
 
@@ -515,6 +582,10 @@ def contract():
     run.tri(40.0, 30.5, 44.0, 30.5, 47.0, 30.5)
     traffic(3)
 
+    # twice the area at most 64 in 1/256-pixel units, through a pixel centre, both windings
+    for _ in range(96):
+        sliver(run)
+
     # widest in-contract vertex spread, just under nine pixels
     run.tri(1.50390625, 1.50390625, 10.49609375, 1.50390625, 1.50390625, 10.49609375)
     run.tri(120.49609375, 40.49609375, 111.50390625, 40.49609375, 120.49609375, 31.50390625)
@@ -546,6 +617,14 @@ def contract():
     run.tri(low, 300.0, 1.0, 300.0, 1.0, 304.0)
     traffic(4)
     run.expect()
+
+    # one out-of-contract primitive through each lane, each after its own commit
+    for lane in range(8):
+        run.config()
+        traffic(lane)
+        run.tri(10.0 + 20 * lane, 70.0, 20.0 + 20 * lane, 70.0, 10.0 + 20 * lane, 74.0)
+        traffic(2)
+        run.expect()
 
     run.config()
     traffic(5)
