@@ -92,13 +92,15 @@ module rast_quad_queue #(
   // flags are kept by distance from the oldest entry, so the heads leave straight from registers,
   // while the data stays in place in a circular buffer and only the pointers move
 
-  logic [7:0] visible;
-  logic [7:0] ended;
-  logic [7:0] nulled;
-  logic [8:0] occupancy;
-  logic [7:0] write_select;
-  logic [2:0] read_pointer;
-  logic       held;
+  localparam int SLOTS = 12;
+
+  logic [7:0]       visible;
+  logic [7:0]       ended;
+  logic [7:0]       nulled;
+  logic [8:0]       occupancy;
+  logic [SLOTS-1:0] write_select;
+  logic [3:0]       read_pointer;
+  logic             held;
 
   // what the block asks for
 
@@ -153,16 +155,16 @@ module rast_quad_queue #(
 
   // next state for each pop count, chosen by the one-hot pop so that the pop passes two gates
 
-  logic [4:0] push_if;
+  (* keep *) logic [4:0] push_if;
   logic [11:0] visible_after [5];
   logic [11:0] ended_after [5];
   logic [11:0] nulled_after [5];
-  logic [7:0] visible_if [5];
-  logic [7:0] ended_if [5];
-  logic [7:0] nulled_if [5];
+  (* keep *) logic [7:0] visible_if [5];
+  (* keep *) logic [7:0] ended_if [5];
+  (* keep *) logic [7:0] nulled_if [5];
   logic [12:0] occupancy_pushed;
-  logic [8:0] occupancy_if [5];
-  logic [2:0] read_if [5];
+  (* keep *) logic [8:0] occupancy_if [5];
+  (* keep *) logic [3:0] read_if [5];
 
   always_comb begin
     occupancy_pushed = '0;
@@ -192,34 +194,32 @@ module rast_quad_queue #(
       ended_if[p] = 8'(ended_after[p] >> p);
       nulled_if[p] = 8'(nulled_after[p] >> p);
       occupancy_if[p] = 9'((push_if[p] ? occupancy_pushed : 13'(occupancy)) >> p);
-      read_if[p] = read_pointer + 3'(p);
+      read_if[p] = (read_pointer + 4'(p) >= 4'(SLOTS)) ? read_pointer + 4'(p) - 4'(SLOTS) : read_pointer + 4'(p);
     end
   end
 
-  logic [7:0] fill;
-  logic [7:0] write_if [5];
-  logic [7:0] write_advanced;
+  // write pointer
+
+  logic [SLOTS-1:0] write_advanced;
+  (* keep *) logic [SLOTS-1:0] write_if [5];
 
   always_comb begin
     write_advanced = '0;
     for (int n = 0; n <= QUADS; n++)
-      write_advanced = write_advanced | ({8{need[n]}} & 8'((16'(write_select) << n) | (16'(write_select) >> (8 - n))));
-    for (int e = 0; e < 8; e++) begin
-      fill[e] = 1'b0;
-      for (int r = 0; r < QUADS; r++)
-        fill[e] = fill[e] | (write_select[(e-r+8)%8] & below_need[r]);
-    end
+      write_advanced = write_advanced | ({SLOTS{need[n]}} & SLOTS'((24'(write_select) << n) | (24'(write_select) >> (SLOTS - n))));
     for (int p = 0; p < 5; p++)
-      write_if[p] = fill & {8{push_if[p]}};
+      write_if[p] = push_if[p] ? write_advanced : write_select;
   end
 
-  logic       push;
-  logic [7:0] visible_next;
-  logic [7:0] ended_next;
-  logic [7:0] nulled_next;
-  logic [8:0] occupancy_next;
-  logic [2:0] read_next;
-  logic [7:0] write_entry;
+  // pop select
+
+  logic             push;
+  logic [7:0]       visible_next;
+  logic [7:0]       ended_next;
+  logic [7:0]       nulled_next;
+  logic [8:0]       occupancy_next;
+  logic [3:0]       read_next;
+  logic [SLOTS-1:0] write_next;
 
   always_comb begin
     push = 1'b0;
@@ -228,7 +228,7 @@ module rast_quad_queue #(
     nulled_next = '0;
     occupancy_next = '0;
     read_next = '0;
-    write_entry = '0;
+    write_next = '0;
     for (int p = 0; p < 5; p++) begin
       if (head_pop[p]) begin
         push = push | push_if[p];
@@ -237,7 +237,7 @@ module rast_quad_queue #(
         nulled_next = nulled_next | nulled_if[p];
         occupancy_next = occupancy_next | occupancy_if[p];
         read_next = read_next | read_if[p];
-        write_entry = write_entry | write_if[p];
+        write_next = write_next | write_if[p];
       end
     end
   end
@@ -247,19 +247,18 @@ module rast_quad_queue #(
       hold_valid <= 1'b0;
       held <= 1'b0;
       occupancy <= 9'd1;
-      write_select <= 8'd1;
-      read_pointer <= 3'd0;
+      write_select <= SLOTS'(1);
+      read_pointer <= 4'd0;
       visible <= 8'd0;
       ended <= 8'd0;
       nulled <= 8'd0;
     end else begin
       hold_valid <= source_valid & !push;
-      if (push) begin
+      if (push)
         held <= !source_last & (!source_count[0] | held);
-        write_select <= write_advanced;
-      end
       occupancy <= occupancy_next;
       read_pointer <= read_next;
+      write_select <= write_next;
       visible <= visible_next;
       ended <= ended_next;
       nulled <= nulled_next;
@@ -267,12 +266,22 @@ module rast_quad_queue #(
   end
 
   // entry data
-  // each entry sits behind its own clock gate, because the write enable follows the late pop and a
-  // gate enable avoids fanning it out to the data registers
+  // The data has twelve slots for eight entries. The four slots at the write pointer are then free
+  // whatever this clock pops, so a waiting block is written there every clock and the pop reaches
+  // only the pointers and flags, never a data enable.
 
-  logic [62:0] entry_data [8];
+  logic [SLOTS-1:0] fill;
+  logic [62:0]      entry_data [SLOTS];
 
-  for (genvar e = 0; e < 8; e++) begin : entry
+  always_comb begin
+    for (int e = 0; e < SLOTS; e++) begin
+      fill[e] = 1'b0;
+      for (int r = 0; r < QUADS; r++)
+        fill[e] = fill[e] | (write_select[(e-r+SLOTS)%SLOTS] & below_need[r]);
+    end
+  end
+
+  for (genvar e = 0; e < SLOTS; e++) begin : entry
     logic        entry_clk;
     logic [62:0] written;
     logic [62:0] data;
@@ -280,14 +289,14 @@ module rast_quad_queue #(
     always_comb begin
       written = '0;
       for (int r = 0; r < QUADS; r++) begin
-        if (write_select[(e-r+8)%8])
+        if (write_select[(e-r+SLOTS)%SLOTS])
           written = written | ranked[r];
       end
     end
 
     rast_clock_gate clock_gate (
       .clk       (clk),
-      .enable    (write_entry[e]),
+      .enable    (source_valid & fill[e]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -304,9 +313,22 @@ module rast_quad_queue #(
   assign head_end = ended[3:0];
   assign head_null = nulled[3:0];
 
+  logic [3:0] head_slot [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      head_slot[i] = (read_pointer + 4'(i) >= 4'(SLOTS)) ? read_pointer + 4'(i) - 4'(SLOTS) : read_pointer + 4'(i);
+  end
+
+  // the copy is stored inverted, because the flops have only an inverting output and the port leaves
+  // within 100 ps of the clock with no room for an inverter
+  logic [255:0] head_data_inverted;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++)
-      head_data[64*i +: 64] <= {ended[i], entry_data[3'(read_pointer + 3'(i))]};
+      head_data_inverted[64*i +: 64] <= ~{ended[i], entry_data[head_slot[i]]};
   end
+
+  assign head_data = ~head_data_inverted;
 
 endmodule
