@@ -28,15 +28,21 @@ module rast_lane #(
   // reset and clock
 
   logic reset;
+  logic lane_enable;
   logic gated_clk;
   logic unused_test;
 
   always_ff @(posedge clk)
     reset <= !rst_n;
 
+  // the gate sits at the root of the tile's tree and sees the clock about 300 ps ahead of the
+  // registers, so its enable comes from a boundary register rather than straight from the port
+  always_ff @(posedge clk)
+    lane_enable <= cfg_lane_enable;
+
   rast_clock_gate clock_gate (
     .clk       (clk),
-    .enable    (cfg_lane_enable | reset),
+    .enable    (lane_enable | reset),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
