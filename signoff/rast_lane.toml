@@ -40,7 +40,15 @@ output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# bus, configuration, reset and test inputs
+# test controls, static in functional operation
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# bus, configuration, reset and scan data
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

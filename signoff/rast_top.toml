@@ -16,9 +16,9 @@ model = ["models/fakeregfile_128x64.sv"]
 # the lane tile, hardened once and placed eight times
 [[macro]]
 name = "rast_lane"
-lef = "build/lane/results/asap7/rast_lane/base/rast_lane.lef"
-gds = "build/lane/results/asap7/rast_lane/base/6_final.gds"
-lib = { slow = "build/lane/results/asap7/rast_lane/base/rast_lane_slow.lib", fast = "build/lane/results/asap7/rast_lane/base/rast_lane_fast.lib", typical = "build/lane/results/asap7/rast_lane/base/rast_lane_typ.lib" }
+lef = "build/lane/rast_lane.lef"
+gds = "build/lane/rast_lane.gds"
+lib = { slow = "build/lane/rast_lane_slow.lib", fast = "build/lane/rast_lane_fast.lib", typical = "build/lane/rast_lane_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

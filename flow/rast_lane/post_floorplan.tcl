@@ -1,0 +1,2 @@
+source $::env(PROJECT_DIR)/flow/scan.tcl
+scan_replace

@@ -1,0 +1,15 @@
+# Port budgets count from the built tree's mean arrival, so the constraints are read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# clock and repair buffers join the supplies
+global_connect

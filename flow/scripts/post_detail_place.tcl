@@ -1,0 +1,2 @@
+# repair buffers and scan buffers join the supplies
+global_connect
