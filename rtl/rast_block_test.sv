@@ -8,6 +8,7 @@ module rast_block_test #(
   input  logic [2:0][15:0]                       edge_origin,
   input  logic [2:0][PIXELS_PER_CLOCK-1:0][15:0] edge_offset,
   input  logic [2:0][2:0][15:0]                  edge_step,
+  input  logic [2:0]                             edge_carry,
   input  logic                                   reversed,
   input  logic [7:0]                             column_mask,
   input  logic [7:0]                             row_mask,
@@ -41,6 +42,7 @@ module rast_block_test #(
   logic [2:0][15:0]                       base;
   logic [2:0][PIXELS_PER_CLOCK-1:0][15:0] offset;
   logic [2:0][2:0][15:0]                  step;
+  logic [2:0]                             carry;
   logic                                   inverted;
   logic [7:0]                             columns;
   logic [7:0]                             rows;
@@ -82,6 +84,7 @@ module rast_block_test #(
   always_ff @(posedge clk) begin
     if (load) begin
       offset <= edge_offset;
+      carry <= edge_carry;
       step <= edge_step;
       inverted <= reversed;
       columns <= column_mask;
@@ -129,7 +132,7 @@ module rast_block_test #(
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       for (int p = 0; p < PIXELS_PER_CLOCK; p++)
-        value[k][p] = base[k] + offset[k][p];
+        value[k][p] = base[k] + offset[k][p] + 16'(carry[k]);
       for (int p = 0; p < PIXELS_PER_CLOCK; p++)
         interior[k][p] = !(value[k][p][15] ^ inverted);
     end

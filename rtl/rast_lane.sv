@@ -89,6 +89,7 @@ module rast_lane #(
   logic [2:0][15:0]                       edge_origin;
   logic [2:0][PIXELS_PER_CLOCK-1:0][15:0] edge_offset;
   logic [2:0][2:0][15:0]                  edge_step;
+  logic [2:0]                             edge_carry;
   logic                                   reversed;
   logic [7:0]                             column_mask;
   logic [7:0]                             row_mask;
@@ -118,6 +119,7 @@ module rast_lane #(
     .edge_origin     (edge_origin),
     .edge_offset     (edge_offset),
     .edge_step       (edge_step),
+    .edge_carry      (edge_carry),
     .reversed        (reversed),
     .column_mask     (column_mask),
     .row_mask        (row_mask),
@@ -154,6 +156,7 @@ module rast_lane #(
     .edge_origin     (edge_origin),
     .edge_offset     (edge_offset),
     .edge_step       (edge_step),
+    .edge_carry      (edge_carry),
     .reversed        (reversed),
     .column_mask     (column_mask),
     .row_mask        (row_mask),

@@ -15,6 +15,7 @@ module rast_setup #(
   output logic [2:0][15:0]                       edge_origin,
   output logic [2:0][PIXELS_PER_CLOCK-1:0][15:0] edge_offset,
   output logic [2:0][2:0][15:0]                  edge_step,
+  output logic [2:0]                             edge_carry,
   output logic                                   reversed,
   output logic [7:0]                             column_mask,
   output logic [7:0]                             row_mask,
@@ -151,6 +152,8 @@ module rast_setup #(
   logic [7:0]         rows;
   logic [13:0]        origin_x;
   logic [13:0]        origin_y;
+  logic [1:0]         shift_x;
+  logic [1:0]         shift_y;
 
   assign span_x = 17'({s1_box_x1[16], s1_box_x1[16:1]}) - 17'({s1_box_x0[16], s1_box_x0[16:1]});
   assign span_y = 17'({s1_box_y1[16], s1_box_y1[16:1]}) - 17'({s1_box_y0[16], s1_box_y0[16:1]});
@@ -184,6 +187,10 @@ module rast_setup #(
   // unclipped origin quad, at most three quads before the clipped one inside the contract
   assign origin_x = s1_box_x0[14:1];
   assign origin_y = s1_box_y0[14:1];
+
+  // clipped origin quad relative to the unclipped one
+  assign shift_x = first_x[2:1] - origin_x[1:0];
+  assign shift_y = first_y[2:1] - origin_y[1:0];
 
   // radix-4 booth rows, two products a row set, one row of carry-in bits per product
   // a row keeps its bits up to the sign at bit top with the sign inverted, which drops the sign
@@ -307,19 +314,48 @@ module rast_setup #(
     end
   end
 
+  // clip shift of the edge values, two pixels per quad
+  logic [15:0] edge_x3 [3];
+  logic [15:0] edge_y3 [3];
+  logic [15:0] row_shift [3];
+  logic [15:0] column_shift [3];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      edge_x3[k] = 16'(s1_edge_x[k]) + (16'(s1_edge_x[k]) <<< 1);
+      edge_y3[k] = 16'(s1_edge_y[k]) + (16'(s1_edge_y[k]) <<< 1);
+      case (shift_y)
+        2'd0: row_shift[k] = '0;
+        2'd1: row_shift[k] = 16'(s1_edge_x[k]) <<< 1;
+        2'd2: row_shift[k] = 16'(s1_edge_x[k]) <<< 2;
+        default: row_shift[k] = edge_x3[k] <<< 1;
+      endcase
+      case (shift_x)
+        2'd0: column_shift[k] = '0;
+        2'd1: column_shift[k] = 16'(s1_edge_y[k]) <<< 1;
+        2'd2: column_shift[k] = 16'(s1_edge_y[k]) <<< 2;
+        default: column_shift[k] = edge_y3[k] <<< 1;
+      endcase
+    end
+  end
+
   logic                      s2_valid;
   logic                      s2_ready;
   logic                      s2_wide;
   logic [12:0]               s2_quad_x;
   logic [12:0]               s2_quad_y;
-  logic [1:0]                s2_shift_x;
-  logic [1:0]                s2_shift_y;
+  logic [15:0]               s2_row_shift [3];
+  logic [15:0]               s2_column_shift [3];
+  logic [1:0][4:1]           s2_quad_shift_x;
+  logic [1:0][4:1]           s2_quad_shift_y;
   logic [7:0]                s2_columns;
   logic [7:0]                s2_rows;
   logic                      s2_two_columns;
   logic                      s2_two_rows;
   logic signed [12:0]        s2_edge_x [3];
   logic signed [12:0]        s2_edge_y [3];
+  logic [15:0]               s2_edge_x3 [3];
+  logic [15:0]               s2_edge_y3 [3];
   logic [3:0][23:0]          s2_edge_sum [3];
   logic [2:0][23:0]          s2_area_sum;
   logic [2:0][48:0]          s2_depth_sum;
@@ -341,8 +377,10 @@ module rast_setup #(
       s2_wide <= s1_valid & wide;
       s2_quad_x <= first_x[13:1];
       s2_quad_y <= first_y[13:1];
-      s2_shift_x <= first_x[2:1] - origin_x[1:0];
-      s2_shift_y <= first_y[2:1] - origin_y[1:0];
+      for (int q = 0; q < 2; q++) begin
+        s2_quad_shift_x[q] <= 4'(5'b00001 << (3'(shift_x) + 3'(q)) >> 1);
+        s2_quad_shift_y[q] <= 4'(5'b00001 << (3'(shift_y) + 3'(q)) >> 1);
+      end
       s2_columns <= columns;
       s2_rows <= rows;
       s2_two_columns <= !skip & last_column[2];
@@ -350,6 +388,10 @@ module rast_setup #(
       s2_edge_x <= s1_edge_x;
       s2_edge_y <= s1_edge_y;
       for (int k = 0; k < 3; k++) begin
+        s2_edge_x3[k] <= edge_x3[k];
+        s2_edge_y3[k] <= edge_y3[k];
+        s2_row_shift[k] <= row_shift[k];
+        s2_column_shift[k] <= column_shift[k];
         for (int r = 0; r < 4; r++)
           s2_edge_sum[k][r] <= edge_rows[k][r][23:0];
       end
@@ -365,75 +407,102 @@ module rast_setup #(
     end
   end
 
-  // stage 3: winding, edge values with the tie bias, per-pixel offsets, steps
+  // stage 3: winding, edge values at the clipped origin with the tie bias, per-pixel offsets, steps
+  // the area and the edge values stay in carry-save form until the last adder, and the sign and zero
+  // tests read the carry-save pair so that they run beside that adder and not after it
 
-  logic [23:0]        area;
+  logic [23:0]        area_sum;
+  logic [23:0]        area_carry;
   logic               reversed_winding;
   logic               flat;
   logic               top_left [3];
   logic               bias [3];
+  logic [23:0]        edge_rows3 [3][6];
+  logic [23:0]        edge_level [3][4];
+  logic [23:0]        edge_middle [3][2];
+  logic [23:0]        edge_pair [3][2];
   logic [23:0]        edge_value [3];
-  logic [23:0]        edge_below [3];
-  logic [15:0]        multiple_x [3][10];
-  logic [15:0]        multiple_y [3][10];
+  logic               low_zero [3];
+  logic               carry_in [3];
+  logic [15:0]        multiple_x [3][4];
+  logic [15:0]        multiple_y [3][4];
   logic [15:0]        row_step [3];
-  logic [15:0]        column_term [3][4];
-  logic [15:0]        row_term [3][PIXEL_ROWS];
   logic [35:0]        depth_x;
   logic [35:0]        depth_y;
   logic [36:0]        quad_step_x [5];
   logic [36:0]        quad_step_y [5];
+  logic [36:0]        quad_term_x [2];
+  logic [36:0]        quad_term_y [2];
 
-  assign area = s2_area_sum[0] + s2_area_sum[1] + s2_area_sum[2];
-  assign reversed_winding = area[23];
-  assign flat = area == 24'd0;
+  // the sum of two rows is zero exactly when each sum bit equals the carry that a zero result needs
+  function automatic logic pair_zero(input logic [23:0] sum, input logic [23:0] carry, input int width);
+    logic [23:0] differs;
+    differs = (sum ^ carry) ^ ((sum | carry) << 1);
+    for (int b = 0; b < 24; b++) begin
+      if (b >= width)
+        differs[b] = 1'b0;
+    end
+    return differs == 24'd0;
+  endfunction
+
+  assign area_sum = s2_area_sum[0] ^ s2_area_sum[1] ^ s2_area_sum[2];
+  assign area_carry = ((s2_area_sum[0] & s2_area_sum[1]) | (s2_area_sum[0] & s2_area_sum[2]) | (s2_area_sum[1] & s2_area_sum[2])) << 1;
+  assign reversed_winding = 1'((area_sum + area_carry) >> 23);
+  assign flat = pair_zero(area_sum, area_carry, 24);
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      if (reversed_winding)
-        top_left[k] = (s2_edge_y[k] > 13'sd0) | ((s2_edge_y[k] == 13'sd0) & (s2_edge_x[k] < 13'sd0));
-      else
-        top_left[k] = (s2_edge_y[k] < 13'sd0) | ((s2_edge_y[k] == 13'sd0) & (s2_edge_x[k] > 13'sd0));
-
-      // the edges keep their order on a reversed winding and the block test inverts the sign instead
-      // a value that is not top-left loses one unit, which moves the upper bits only when the low byte is zero
-      bias[k] = !(top_left[k] ^ reversed_winding);
-      edge_value[k] = s2_edge_sum[k][0] + s2_edge_sum[k][1] + s2_edge_sum[k][2] + s2_edge_sum[k][3];
-      edge_below[k] = s2_edge_sum[k][0] + s2_edge_sum[k][1] + s2_edge_sum[k][2] + s2_edge_sum[k][3] + 24'hffff00;
-      edge_origin[k] = (bias[k] & (edge_value[k][7:0] == 8'd0)) ? edge_below[k][23:8] : edge_value[k][23:8];
-
-      // multiples 0 to 9, enough for a pixel offset plus two pixels per quad of origin shift
       multiple_x[k][0] = 16'd0;
       multiple_y[k][0] = 16'd0;
       multiple_x[k][1] = 16'(s2_edge_x[k]);
       multiple_y[k][1] = 16'(s2_edge_y[k]);
       multiple_x[k][2] = multiple_x[k][1] <<< 1;
       multiple_y[k][2] = multiple_y[k][1] <<< 1;
-      multiple_x[k][3] = multiple_x[k][1] + multiple_x[k][2];
-      multiple_y[k][3] = multiple_y[k][1] + multiple_y[k][2];
-      for (int m = 4; m < 10; m += 2) begin
-        multiple_x[k][m] = multiple_x[k][m/2] <<< 1;
-        multiple_y[k][m] = multiple_y[k][m/2] <<< 1;
-      end
-      multiple_x[k][5] = multiple_x[k][1] + multiple_x[k][4];
-      multiple_y[k][5] = multiple_y[k][1] + multiple_y[k][4];
-      multiple_x[k][7] = multiple_x[k][8] - multiple_x[k][1];
-      multiple_y[k][7] = multiple_y[k][8] - multiple_y[k][1];
-      multiple_x[k][9] = multiple_x[k][8] + multiple_x[k][1];
-      multiple_y[k][9] = multiple_y[k][8] + multiple_y[k][1];
+      multiple_x[k][3] = s2_edge_x3[k];
+      multiple_y[k][3] = s2_edge_y3[k];
 
-      // pixel p sits at column p % 4 and row p / 4 of the pass, shifted by the clip in whole quads
-      for (int u = 0; u < 4; u++)
-        column_term[k][u] = multiple_y[k][u + 2*s2_shift_x];
-      for (int v = 0; v < PIXEL_ROWS; v++)
-        row_term[k][v] = multiple_x[k][v + 2*s2_shift_y];
+      // E at the clipped origin less one unit, from six rows in three levels of 3:2, so that the pixel
+      // offsets need no select
+      for (int r = 0; r < 4; r++)
+        edge_rows3[k][r] = s2_edge_sum[k][r];
+      edge_rows3[k][4] = {s2_row_shift[k], 8'd0};
+      edge_rows3[k][5] = {~s2_column_shift[k], 8'd0};
+      for (int g = 0; g < 2; g++) begin
+        edge_level[k][2*g] = edge_rows3[k][3*g] ^ edge_rows3[k][3*g+1] ^ edge_rows3[k][3*g+2];
+        edge_level[k][2*g+1] = ((edge_rows3[k][3*g] & edge_rows3[k][3*g+1]) | (edge_rows3[k][3*g] & edge_rows3[k][3*g+2])
+                              | (edge_rows3[k][3*g+1] & edge_rows3[k][3*g+2])) << 1;
+      end
+      edge_middle[k][0] = edge_level[k][0] ^ edge_level[k][1] ^ edge_level[k][2];
+      edge_middle[k][1] = ((edge_level[k][0] & edge_level[k][1]) | (edge_level[k][0] & edge_level[k][2])
+                         | (edge_level[k][1] & edge_level[k][2])) << 1;
+      edge_pair[k][0] = edge_middle[k][0] ^ edge_middle[k][1] ^ edge_level[k][3];
+      edge_pair[k][1] = ((edge_middle[k][0] & edge_middle[k][1]) | (edge_middle[k][0] & edge_level[k][3])
+                       | (edge_middle[k][1] & edge_level[k][3])) << 1;
+      edge_value[k] = edge_pair[k][0] + edge_pair[k][1];
+      edge_origin[k] = edge_value[k][23:8];
+
+      if (reversed_winding)
+        top_left[k] = (s2_edge_y[k] > 13'sd0) | ((s2_edge_y[k] == 13'sd0) & (s2_edge_x[k] < 13'sd0));
+      else
+        top_left[k] = (s2_edge_y[k] < 13'sd0) | ((s2_edge_y[k] == 13'sd0) & (s2_edge_x[k] > 13'sd0));
+
+      // the edges keep their order on a reversed winding and the block test inverts the sign instead
+      // the origin is one unit low, and the block test adds the unit back as a carry-in unless the
+      // edge is not top-left and the dropped low byte is zero
+      bias[k] = !(top_left[k] ^ reversed_winding);
+      low_zero[k] = pair_zero(edge_pair[k][0], edge_pair[k][1], 8);
+      carry_in[k] = !(bias[k] & low_zero[k]);
+
+      // pixel p sits at column p % 4 and row p / 4 of the pass
       for (int p = 0; p < PIXELS_PER_CLOCK; p++)
-        edge_offset[k][p] = row_term[k][p/4] - column_term[k][p%4];
+        edge_offset[k][p] = multiple_x[k][p/4] - multiple_y[k][p%4];
+
+      edge_carry[k] = carry_in[k];
 
       row_step[k] = 16'(s2_edge_x[k]) <<< ROW_SHIFT;
       edge_step[k][0] = row_step[k];
-      edge_step[k][1] = (PASSES == 2) ? -multiple_y[k][4] - row_step[k] : -multiple_y[k][4];
-      edge_step[k][2] = multiple_y[k][4] + row_step[k];
+      edge_step[k][1] = (PASSES == 2) ? -(multiple_y[k][2] <<< 1) - row_step[k] : -(multiple_y[k][2] <<< 1);
+      edge_step[k][2] = (multiple_y[k][2] <<< 1) + row_step[k];
     end
   end
 
@@ -458,8 +527,16 @@ module rast_setup #(
     quad_step_y[3] = 37'($signed(s2_plane_b3)) <<< 2;
     quad_step_x[4] = 37'($signed(s2_plane_a)) <<< 4;
     quad_step_y[4] = 37'($signed(s2_plane_b)) <<< 4;
+    for (int h = 0; h < 2; h++) begin
+      quad_term_x[h] = '0;
+      quad_term_y[h] = '0;
+      for (int s = 1; s < 5; s++) begin
+        quad_term_x[h] = quad_term_x[h] | (quad_step_x[s] & {37{s2_quad_shift_x[h][s]}});
+        quad_term_y[h] = quad_term_y[h] | (quad_step_y[s] & {37{s2_quad_shift_y[h][s]}});
+      end
+    end
     for (int q = 0; q < PIXELS_PER_CLOCK / 4; q++)
-      depth_offset[q] = quad_step_x[32'(s2_shift_x) + q % 2] + quad_step_y[32'(s2_shift_y) + q / 2];
+      depth_offset[q] = quad_term_x[q % 2] + quad_term_y[q / 2];
   end
 
   assign reversed = reversed_winding;
