@@ -13,6 +13,7 @@ module rast_block_test #(
   input  logic [7:0]                             column_mask,
   input  logic [7:0]                             row_mask,
   input  logic                                   two_columns,
+  input  logic                                   box_two_columns,
   input  logic                                   two_rows,
   input  logic [12:0]                            quad_x,
   input  logic [12:0]                            quad_y,
@@ -58,19 +59,39 @@ module rast_block_test #(
   logic                                   last;
   logic                                   issue;
   logic                                   load;
+  logic                                   advance;
   logic [2:0]                             step_select;
+  logic                                   column_next;
+  logic                                   pass_next;
+  logic                                   last_pass_next;
+  logic [2:0]                             select_after;
+  logic                                   first_across;
+  logic [2:0]                             select_next;
   logic [15:0]                            chosen_step [3];
 
   assign last_pass = (PASSES == 1) | pass;
   assign last = last_pass & (column | !wide) & (row | !tall);
   assign issue = active & block_ready;
+  assign advance = issue & !last;
   assign primitive_ready = !active | (block_ready & last);
   assign load = primitive_valid & primitive_ready;
 
-  // vertical, across to the right block, back to the next block row
-  assign step_select[1] = last_pass & wide & !column;
-  assign step_select[2] = last_pass & column;
-  assign step_select[0] = !step_select[1] & !step_select[2];
+  // step of the next advance: vertical, across to the right block, back to the next block row
+  // The select is registered one-hot, so that no decode of the walk position sits in front of the
+  // wide step selects of the edge and depth adders.
+  assign column_next = step_select[1] | (column & !last_pass);
+  assign pass_next = (PASSES == 2) & !last_pass;
+  assign last_pass_next = (PASSES == 1) | pass_next;
+  assign select_after[1] = last_pass_next & wide & !column_next;
+  assign select_after[2] = last_pass_next & column_next;
+  assign select_after[0] = !select_after[1] & !select_after[2];
+  assign first_across = (PASSES == 1) & two_columns;
+  assign select_next = load ? {1'b0, first_across, !first_across} : select_after;
+
+  always_ff @(posedge clk) begin
+    if (load | advance)
+      step_select <= select_next;
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -111,7 +132,7 @@ module rast_block_test #(
       column <= 1'b0;
       row <= 1'b0;
       pass <= 1'b0;
-    end else if (issue & !last) begin
+    end else if (advance) begin
       for (int k = 0; k < 3; k++)
         base[k] <= base[k] + chosen_step[k];
       column <= step_select[1] | (column & !last_pass);
@@ -155,14 +176,15 @@ module rast_block_test #(
   rast_depth #(
     .QUAD_ROWS (QUAD_ROWS)
   ) depth_walk (
-    .clk         (clk),
-    .load        (load),
-    .advance     (issue & !last),
-    .step_select (step_select),
-    .origin      (depth_origin),
-    .step        (depth_step),
-    .quad_offset (depth_offset),
-    .depth       (depth)
+    .clk          (clk),
+    .load         (load),
+    .advance      (advance),
+    .select_after (select_after),
+    .first_across ((PASSES == 1) & box_two_columns),
+    .origin       (depth_origin),
+    .step         (depth_step),
+    .quad_offset  (depth_offset),
+    .depth        (depth)
   );
 
   // non-empty quads, counted one-hot for the queue

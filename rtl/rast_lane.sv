@@ -94,6 +94,7 @@ module rast_lane #(
   logic [7:0]                             column_mask;
   logic [7:0]                             row_mask;
   logic                                   two_columns;
+  logic                                   box_two_columns;
   logic                                   two_rows;
   logic [12:0]                            quad_x;
   logic [12:0]                            quad_y;
@@ -124,6 +125,7 @@ module rast_lane #(
     .column_mask     (column_mask),
     .row_mask        (row_mask),
     .two_columns     (two_columns),
+    .box_two_columns (box_two_columns),
     .two_rows        (two_rows),
     .quad_x          (quad_x),
     .quad_y          (quad_y),
@@ -161,6 +163,7 @@ module rast_lane #(
     .column_mask     (column_mask),
     .row_mask        (row_mask),
     .two_columns     (two_columns),
+    .box_two_columns (box_two_columns),
     .two_rows        (two_rows),
     .quad_x          (quad_x),
     .quad_y          (quad_y),

@@ -309,9 +309,27 @@ module rast_quad_queue #(
 
   // heads: flags live from registers, data registered for the next clock
 
-  assign head_valid = visible[3:0];
-  assign head_end = ended[3:0];
-  assign head_null = nulled[3:0];
+  // the flags leave from copies of their own that are stored inverted, because the flops have only an
+  // inverting output and the port leaves no room for more than its buffer
+  logic [3:0] head_valid_inverted;
+  logic [3:0] head_end_inverted;
+  logic [3:0] head_null_inverted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid_inverted <= '1;
+      head_end_inverted <= '1;
+      head_null_inverted <= '1;
+    end else begin
+      head_valid_inverted <= ~visible_next[3:0];
+      head_end_inverted <= ~ended_next[3:0];
+      head_null_inverted <= ~nulled_next[3:0];
+    end
+  end
+
+  assign head_valid = ~head_valid_inverted;
+  assign head_end = ~head_end_inverted;
+  assign head_null = ~head_null_inverted;
 
   logic [3:0] head_slot [4];
 

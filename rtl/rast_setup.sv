@@ -20,6 +20,7 @@ module rast_setup #(
   output logic [7:0]                             column_mask,
   output logic [7:0]                             row_mask,
   output logic                                   two_columns,
+  output logic                                   box_two_columns,
   output logic                                   two_rows,
   output logic [12:0]                            quad_x,
   output logic [12:0]                            quad_y,
@@ -84,6 +85,31 @@ module rast_setup #(
   assign box_y0 = (y_less_01 & y_less_02) ? low_y[0] : (!y_less_01 & y_less_12) ? low_y[1] : low_y[2];
   assign box_y1 = (!y_less_01 & !y_less_02) ? high_y[0] : (y_less_01 & !y_less_12) ? high_y[1] : high_y[2];
 
+  // pixel centre of the unclipped origin quad relative to each vertex, modulo 2^13
+  // The sum is formed for each vertex that can give the box corner and picked with the corner, so
+  // that stage 2 starts its products from registers.
+  logic [12:0] offset_x [3];
+  logic [12:0] offset_y [3];
+  logic [3:0]  corner_x [3][3];
+  logic [3:0]  corner_y [3][3];
+  logic [12:0] to_origin_x [3];
+  logic [12:0] to_origin_y [3];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      offset_x[k] = 13'd128 - vertex_x[k][12:0];
+      offset_y[k] = 13'd128 - vertex_y[k][12:0];
+      for (int v = 0; v < 3; v++) begin
+        corner_x[k][v] = offset_x[k][12:9] + low_x[v][4:1];
+        corner_y[k][v] = offset_y[k][12:9] + low_y[v][4:1];
+      end
+      to_origin_x[k][8:0] = offset_x[k][8:0];
+      to_origin_y[k][8:0] = offset_y[k][8:0];
+      to_origin_x[k][12:9] = (x_less_01 & x_less_02) ? corner_x[k][0] : (!x_less_01 & x_less_12) ? corner_x[k][1] : corner_x[k][2];
+      to_origin_y[k][12:9] = (y_less_01 & y_less_02) ? corner_y[k][0] : (!y_less_01 & y_less_12) ? corner_y[k][1] : corner_y[k][2];
+    end
+  end
+
   // A + B + 2C + 1, the origin terms of the depth and its rounding
   assign plane_sum = 34'($signed(record[175:144])) + 34'($signed(record[207:176])) + 34'($signed({record[239:208], 1'b1}));
 
@@ -95,8 +121,8 @@ module rast_setup #(
   logic signed [16:0]        s1_box_y1;
   logic signed [12:0]        s1_edge_x [3];
   logic signed [12:0]        s1_edge_y [3];
-  logic [12:0]               s1_offset_x [3];
-  logic [12:0]               s1_offset_y [3];
+  logic [12:0]               s1_to_origin_x [3];
+  logic [12:0]               s1_to_origin_y [3];
   logic [31:0]               s1_plane_a;
   logic [31:0]               s1_plane_b;
   logic [33:0]               s1_plane_sum;
@@ -119,8 +145,8 @@ module rast_setup #(
       for (int k = 0; k < 3; k++) begin
         s1_edge_x[k] <= vertex_x[(k+1)%3][12:0] - vertex_x[k][12:0];
         s1_edge_y[k] <= vertex_y[(k+1)%3][12:0] - vertex_y[k][12:0];
-        s1_offset_x[k] <= 13'd128 - vertex_x[k][12:0];
-        s1_offset_y[k] <= 13'd128 - vertex_y[k][12:0];
+        s1_to_origin_x[k] <= to_origin_x[k];
+        s1_to_origin_y[k] <= to_origin_y[k];
       end
       s1_plane_a <= record[175:144];
       s1_plane_b <= record[207:176];
@@ -241,8 +267,6 @@ module rast_setup #(
     return result;
   endfunction
 
-  logic [12:0]       to_origin_x [3];
-  logic [12:0]       to_origin_y [3];
   logic [16:0][48:0] edge_rows [3];
   logic [16:0][48:0] area_rows;
   logic [16:0][48:0] depth_rows;
@@ -256,23 +280,19 @@ module rast_setup #(
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      // pixel centre of the origin quad relative to the edge's first vertex, modulo 2^13
-      to_origin_x[k] = {s1_offset_x[k][12:9] + origin_x[3:0], s1_offset_x[k][8:0]};
-      to_origin_y[k] = {s1_offset_y[k][12:9] + origin_y[3:0], s1_offset_y[k][8:0]};
-
       // E = ex (Py - Ya) - ey (Px - Xa), modulo 2^24
       edge_digits_x[k] = {14'(s1_edge_x[k]), 1'b0};
       edge_digits_y[k] = {14'(s1_edge_y[k]), 1'b0};
       edge_rows[k] = '0;
       for (int d = 0; d < 7; d++) begin
-        edge_rows[k][d] = booth_row(49'($signed(to_origin_y[k])), edge_digits_x[k][2*d +: 3], 1'b0, 13) << (2*d);
-        edge_rows[k][7+d] = booth_row(49'($signed(to_origin_x[k])), edge_digits_y[k][2*d +: 3], 1'b1, 13) << (2*d);
+        edge_rows[k][d] = booth_row(49'($signed(s1_to_origin_y[k])), edge_digits_x[k][2*d +: 3], 1'b0, 13) << (2*d);
+        edge_rows[k][7+d] = booth_row(49'($signed(s1_to_origin_x[k])), edge_digits_y[k][2*d +: 3], 1'b1, 13) << (2*d);
         edge_rows[k][14][2*d] = edge_digits_x[k][2*d+2];
         edge_rows[k][15][2*d] = !edge_digits_y[k][2*d+2];
       end
       edge_rows[k][14] = edge_rows[k][14] | sign_constant(13, 0);
       count = 16;
-      for (int level = 0; level < 4; level++) begin
+      for (int level = 0; level < 6; level++) begin
         edge_rows[k] = compress(edge_rows[k], count);
         count = 2 * (count / 3) + count % 3;
       end
@@ -308,7 +328,7 @@ module rast_setup #(
     depth_rows[14] = depth_rows[14] | sign_constant(32, 2);
     depth_rows[16] = 49'($signed(s1_plane_sum));
     count = 17;
-    for (int level = 0; level < 5; level++) begin
+    for (int level = 0; level < 6; level++) begin
       depth_rows = compress(depth_rows, count);
       count = 2 * (count / 3) + count % 3;
     end
@@ -356,9 +376,9 @@ module rast_setup #(
   logic signed [12:0]        s2_edge_y [3];
   logic [15:0]               s2_edge_x3 [3];
   logic [15:0]               s2_edge_y3 [3];
-  logic [3:0][23:0]          s2_edge_sum [3];
+  logic [1:0][23:0]          s2_edge_sum [3];
   logic [2:0][23:0]          s2_area_sum;
-  logic [2:0][48:0]          s2_depth_sum;
+  logic [1:0][48:0]          s2_depth_sum;
   logic [31:0]               s2_plane_a;
   logic [31:0]               s2_plane_b;
   logic [33:0]               s2_plane_a3;
@@ -392,13 +412,13 @@ module rast_setup #(
         s2_edge_y3[k] <= edge_y3[k];
         s2_row_shift[k] <= row_shift[k];
         s2_column_shift[k] <= column_shift[k];
-        for (int r = 0; r < 4; r++)
+        for (int r = 0; r < 2; r++)
           s2_edge_sum[k][r] <= edge_rows[k][r][23:0];
       end
-      for (int r = 0; r < 3; r++) begin
+      for (int r = 0; r < 3; r++)
         s2_area_sum[r] <= area_rows[r][23:0];
+      for (int r = 0; r < 2; r++)
         s2_depth_sum[r] <= depth_rows[r];
-      end
       s2_plane_a <= s1_plane_a;
       s2_plane_b <= s1_plane_b;
       s2_plane_a3 <= 34'($signed(s1_plane_a)) + 34'($signed({s1_plane_a, 1'b0}));
@@ -417,8 +437,7 @@ module rast_setup #(
   logic               flat;
   logic               top_left [3];
   logic               bias [3];
-  logic [23:0]        edge_rows3 [3][6];
-  logic [23:0]        edge_level [3][4];
+  logic [23:0]        edge_rows3 [3][4];
   logic [23:0]        edge_middle [3][2];
   logic [23:0]        edge_pair [3][2];
   logic [23:0]        edge_value [3];
@@ -461,23 +480,18 @@ module rast_setup #(
       multiple_x[k][3] = s2_edge_x3[k];
       multiple_y[k][3] = s2_edge_y3[k];
 
-      // E at the clipped origin less one unit, from six rows in three levels of 3:2, so that the pixel
+      // E at the clipped origin less one unit, from four rows in two levels of 3:2, so that the pixel
       // offsets need no select
-      for (int r = 0; r < 4; r++)
-        edge_rows3[k][r] = s2_edge_sum[k][r];
-      edge_rows3[k][4] = {s2_row_shift[k], 8'd0};
-      edge_rows3[k][5] = {~s2_column_shift[k], 8'd0};
-      for (int g = 0; g < 2; g++) begin
-        edge_level[k][2*g] = edge_rows3[k][3*g] ^ edge_rows3[k][3*g+1] ^ edge_rows3[k][3*g+2];
-        edge_level[k][2*g+1] = ((edge_rows3[k][3*g] & edge_rows3[k][3*g+1]) | (edge_rows3[k][3*g] & edge_rows3[k][3*g+2])
-                              | (edge_rows3[k][3*g+1] & edge_rows3[k][3*g+2])) << 1;
-      end
-      edge_middle[k][0] = edge_level[k][0] ^ edge_level[k][1] ^ edge_level[k][2];
-      edge_middle[k][1] = ((edge_level[k][0] & edge_level[k][1]) | (edge_level[k][0] & edge_level[k][2])
-                         | (edge_level[k][1] & edge_level[k][2])) << 1;
-      edge_pair[k][0] = edge_middle[k][0] ^ edge_middle[k][1] ^ edge_level[k][3];
-      edge_pair[k][1] = ((edge_middle[k][0] & edge_middle[k][1]) | (edge_middle[k][0] & edge_level[k][3])
-                       | (edge_middle[k][1] & edge_level[k][3])) << 1;
+      edge_rows3[k][0] = s2_edge_sum[k][0];
+      edge_rows3[k][1] = s2_edge_sum[k][1];
+      edge_rows3[k][2] = {s2_row_shift[k], 8'd0};
+      edge_rows3[k][3] = {~s2_column_shift[k], 8'd0};
+      edge_middle[k][0] = edge_rows3[k][0] ^ edge_rows3[k][1] ^ edge_rows3[k][2];
+      edge_middle[k][1] = ((edge_rows3[k][0] & edge_rows3[k][1]) | (edge_rows3[k][0] & edge_rows3[k][2])
+                         | (edge_rows3[k][1] & edge_rows3[k][2])) << 1;
+      edge_pair[k][0] = edge_middle[k][0] ^ edge_middle[k][1] ^ edge_rows3[k][3];
+      edge_pair[k][1] = ((edge_middle[k][0] & edge_middle[k][1]) | (edge_middle[k][0] & edge_rows3[k][3])
+                       | (edge_middle[k][1] & edge_rows3[k][3])) << 1;
       edge_value[k] = edge_pair[k][0] + edge_pair[k][1];
       edge_origin[k] = edge_value[k][23:8];
 
@@ -507,7 +521,7 @@ module rast_setup #(
   end
 
   // depth: the walk starts at the unclipped origin and each quad adds its whole quad offset from it
-  assign depth_origin = s2_depth_sum[0] + s2_depth_sum[1] + s2_depth_sum[2];
+  assign depth_origin = s2_depth_sum[0] + s2_depth_sum[1];
 
   assign depth_x = 36'($signed(s2_plane_a)) <<< 3;
   assign depth_y = 36'($signed(s2_plane_b)) <<< (ROW_SHIFT + 1);
@@ -543,6 +557,7 @@ module rast_setup #(
   assign column_mask = s2_columns & {8{!flat}};
   assign row_mask = s2_rows;
   assign two_columns = s2_two_columns & !flat;
+  assign box_two_columns = s2_two_columns;
   assign two_rows = s2_two_rows & !flat;
   assign quad_x = s2_quad_x;
   assign quad_y = s2_quad_y;
