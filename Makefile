@@ -79,7 +79,9 @@ CI_LANE = $(CURDIR)/build/ci/lane
 CI_TOP = $(CURDIR)/build/ci/top
 
 ci:
-	signoff run signoff/rast_top.toml --only lock,design,bench --out build/ci/bench
+	python3 -m pytest -q tests/test_model.py
+	python3 tests/gen_cases.py --check
+	signoff run signoff/rast_top.toml --only lock,design,bench,mutants,coverage --out build/ci/bench
 	$(MAKE) place-lane LANE_WORK=$(CI_LANE)
 	signoff run signoff/rast_lane.toml --early $(CI_LANE)/results/asap7/rast_lane/base/3_3_place_gp.odb \
 		--out build/ci/early-lane

@@ -5,7 +5,7 @@ Kilcullen-RAST design review
 The plan was reviewed once before design work by reviewers who had no part in it and were given only the
 requirements and the plan. They worked concrete cases through it and reported the faults they could show.
 Every finding was accepted, and none eased a requirement. DR-15 and DR-16 were found later, while the
-specification was written, and are kept in the same form.
+specification was written, and DR-17 to DR-19 in the lane placement runs. They are kept in the same form.
 
 Bench runs are named by their ``test=`` argument. Flow runs are named by their record in ``runs/``.
 
@@ -135,8 +135,32 @@ Bench runs are named by their ``test=`` argument. Flow runs are named by their r
        which already overflow 12 bits)
    * - DR-16
      - minor
-     - The regions add up to 413 um of width, but a die 172.26 um high (two tiles, the spine and margins of
-       1.08 um) is 413.4 um wide at 2.4 to 1 and leaves only 411.3 um of core between the margins.
-     - The core height grows by three rows to 170.91 um, which gives a die of 415.4 um by 173.07 um with
-       413.2 um of core width.
+     - The top outline of 413 um by 172 um was planned for tiles of 80 um. The first synthesis gave a tile
+       of 104.76 um, and the top placement trial used one of 105.3 um, which that outline cannot hold.
+     - The die height follows two tile rows and the spine (223.020 um) and the width follows at 2.4 to 1
+       (535.248 um). The regions keep their places in the data flow and share the spare width in proportion
+       to the logic each holds.
      - ``runs/top_place.rst`` (placed outline and regions, held to the floorplan by the CI check)
+   * - DR-17
+     - minor
+     - ``head_data`` had to leave the tile within 100 ps. After the 30 ps uncertainty, 70 ps cannot hold a
+       flop's clock-to-output and the port buffer that sign-off requires. In lane-2, 256 of the 540 endpoints
+       that failed at global placement were ``head_data`` outputs.
+     - ``head_data`` leaves within 200 ps (output delay 800 ps), because the top's data select has most of a
+       clock.
+     - ``runs/lane_place.rst``
+   * - DR-18
+     - serious
+     - ``cfg_lane_enable`` drove the tile's root clock gate straight from the port. The gate is clocked about
+       300 ps ahead of the registers, and the enable missed by 106.5 ps after the tree in lane-2.
+     - ``cfg_lane_enable`` is registered once at the tile boundary on the free-running clock, and that
+       register drives the gate.
+     - the lane clock-tree run (record to come)
+   * - DR-19
+     - serious
+     - The pop reached the enables of the per-entry clock gates of the quad queue, which are clocked about
+       170 ps before the flops. The path missed by 258.7 ps after the tree in lane-2.
+     - The data are stored in twelve slots for the eight entries. The four slots at the write pointer are
+       always free, so a held block is written without waiting for the pops, and the pop reaches only the
+       pointers, the occupancy and the flags.
+     - ``runs/lane_place.rst``, the lane clock-tree run (record to come)

@@ -406,7 +406,7 @@ Every tile port is timed on ``clk``. The tile has no registers that the ring or 
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
-     - 0 in ``func``, 1 in ``shift``
+     - 0 in ``func`` (in by 300 ps), 1 in ``shift``
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
@@ -437,7 +437,7 @@ Every tile port is timed on ``clk``. The tile has no registers that the ring or 
      - in
      - 1
      - in by 600 ps
-     - enables the tile clock
+     - enables the tile clock, registered once at the tile boundary
    * - ``cfg_contract_error``
      - out
      - 1
@@ -451,7 +451,7 @@ Every tile port is timed on ``clk``. The tile has no registers that the ring or 
    * - ``head_data``
      - out
      - 256
-     - out by 100 ps
+     - out by 200 ps
      - entry i at bits ``64i+63:64i``, the entries that the flags showed in the previous clock
    * - ``head_pop``
      - in
@@ -472,8 +472,8 @@ Heads and pops
 
 ``head_valid[i]`` is set only when entries 0 to i-1 are valid. A null token shows valid, end and null set,
 and its data have no meaning. The newest entry of an open primitive is not shown until the next block pushes
-quads or the primitive ends, and in the second case it is shown with end set. The flags come straight from the
-queue registers through the read-pointer multiplexer.
+quads or the primitive ends, and in the second case it is shown with end set. The flags and the data leave
+from registered copies, with nothing but the port buffer after the flop.
 
 Exactly one bit of ``head_pop`` is set in every clock (bit 0 when nothing is popped). The top computes it
 from the flags of the same clock and never pops more entries than are valid. The pop takes effect at the end
@@ -483,8 +483,13 @@ index i, whether it was popped or not.
 Configuration
 -------------
 
-``cfg_*`` change only at a commit load, with every lane empty, and at a core reset. ``cfg_lane_enable`` low stops the
-tile clock. The gate also opens while the tile's own reset is asserted.
+``cfg_*`` change only at a commit load, with every lane empty, and at a core reset. The tile registers
+``cfg_lane_enable`` once on the free-running clock before it reaches the gate at the root of the tile clock,
+so the tile clock stops or starts one clock after the port changes. The gate also opens while the tile's own
+reset is asserted.
+
+``scan_en`` and ``test_mode`` are static in ``func``. Sign-off holds them at 0 by case analysis, and the
+flow's functional constraints give them until 300 ps, so that the scan-enable tree has most of the clock.
 
 Tile reset
 ----------
@@ -602,8 +607,19 @@ Ring reset alone
 The synchronized ring reset asserts after the second ``ring_clk`` edge that samples ``ring_rst_n`` low. In its
 first cycle the commit and snapshot requests drop and registers 4 to 7 clear. One ring clock later the
 shadows return to their reset values. ``ring_out_valid`` is 0 in every ring clock after an edge at which the
-synchronized reset was asserted, so packets sampled in that time are dropped. A packet sampled before the
-reset asserts leaves normally.
+synchronized reset was asserted, so packets sampled in that time are dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_clk`` edge
+     - packet sampled at that edge
+   * - first and second after ``ring_rst_n`` falls
+     - served
+   * - third after the fall, up to the second after ``ring_rst_n`` rises
+     - dropped
+   * - third after ``ring_rst_n`` rises, and later
+     - served
 
 Traffic on ``clk`` continues. A commit pending in the core is withdrawn. If the core had not loaded, it does
 not load and ``prim_ready`` returns. If the load happened before the core saw the request fall, it loaded
@@ -612,9 +628,7 @@ withdrawn and captures nothing. Because ``ring_rst_n`` is held low for at least 
 dropped both acknowledges before the ring side leaves reset.
 
 The synchronized ring reset releases after the second ``ring_clk`` edge that samples ``ring_rst_n`` high.
-Packets sampled at those two edges are dropped. The first packet served is the one sampled at the third ring
-edge after ``ring_rst_n`` rises. Register 3 bits 2 and 3 show the core's error bits again two ring clocks
-after the release.
+Register 3 bits 2 and 3 show the core's error bits again two ring clocks after the release.
 
 Snapshot during a core reset
 ----------------------------

@@ -19,15 +19,15 @@ lane tile ``rast_lane`` and eight ``fakeregfile_128x64`` two-port SRAMs, which f
    * - level
      - module
      - instances
-     - planning size
+     - size
    * - top
      - ``rast_top``
      - 1
-     - 18,000 cells and eight SRAMs
+     - 18,000 cells and eight SRAMs (planning figure)
    * - tile
      - ``rast_lane``
      - 8
-     - 26,000 cells
+     - 46,920 cells (first synthesis)
 
 The west port takes two 256-bit primitive records per clock and the east port sends up to four 64-bit quad
 records per clock. The block sustains two primitives per clock while they average two quads or fewer, and
@@ -138,8 +138,8 @@ The testbench figure ``bench_latency_cycles`` is the edge at which the first qua
 The lane holds back the newest entry of an open primitive until the next block pushes quads or the primitive
 ends, so that the end flag lands on the real last quad. A first quad in the first block followed by three
 empty blocks is therefore shown three clocks later, and the worst case is 17 against the limit of 18. At
-8 pixels per clock the hold-back reaches seven clocks (worst case 21), so that setting needs a shorter
-pipeline elsewhere before it can be chosen. If placed timing shows that the bus cannot reach the far tiles
+8 pixels per clock the hold-back reaches seven clocks and the worst case becomes 21, which is why 16 pixels
+per clock is the default (section Tile outline). If placed timing shows that the bus cannot reach the far tiles
 in one clock, a register in the centre column is added and the worst case becomes 18.
 
 Credit loops
@@ -487,10 +487,11 @@ Units
      - depth stepping, rounding and clamp
    * - ``rast_quad_queue``
      - tile
-     - eight-entry quad queue, head flags, registered head data
+     - holding register, eight-entry quad queue in twelve data slots, head flag and head data copies
    * - ``rast_clock_gate``
      - tile
-     - wrapper of ``ICGx1_ASAP7_75t_R`` (pins CLK, ENA, SE, GCLK)
+     - wrapper of ``ICGx1_ASAP7_75t_R`` (pins CLK, ENA, SE, GCLK), one at the tile's root and one per queue
+       data slot
 
 Input buffer
 ------------
@@ -509,16 +510,23 @@ tests of a block use per-pixel offsets prepared in setup, so each is one additio
 pixel's result is ANDed with a column mask and a row mask made from the clipped box, so the scissor holds per
 pixel and not only per quad.
 
-The quad queue is a circular buffer of eight 64-bit entries with valid, end and null flags, so a pop moves
-only the read pointer and the occupancy. A block's quads enter the queue when ``8 - occupancy + pops`` (the
-room left after this clock's pops) is at least the number of entries the block needs. Otherwise the block
-waits in the last block-test stage and the earlier stages stall. A null token takes one entry.
+The quad queue holds eight 64-bit entries with valid, end and null flags. A block's quads enter the queue
+when ``8 - occupancy + pops`` (the room left after this clock's pops) is at least the number of entries the
+block needs. Otherwise the block waits in the queue's holding register and the block test stalls. A null
+token takes one entry.
 
-The tile shows the flags of the four oldest visible entries (index 0 oldest) straight from the queue
-registers through the read-pointer multiplexer. Entry i is visible only when entries 0 to i-1 are. The
-newest entry of an open primitive is held back until the next block pushes quads or the primitive ends, and
-in the second case it is shown with ``end`` set. In the following clock ``head_data`` carries the data of the
-entries that the flags showed, from a registered copy.
+The data are stored in a circular buffer of twelve slots for the eight logical entries. The four slots at the
+write pointer are therefore always free, and a held block is written there without waiting for this clock's
+pops. Only the read and write pointers, the occupancy and the flags depend on the pop, and no slot's write
+enable does. Each slot has its own clock gate, enabled when a block is written into it. The flags are kept
+by distance from the oldest entry, so a pop shifts them and moves the read pointer.
+
+The tile shows the flags of the four oldest visible entries (index 0 oldest). Entry i is visible only when
+entries 0 to i-1 are. The newest entry of an open primitive is held back until the next block pushes quads
+or the primitive ends, and in the second case it is shown with ``end`` set. The head flags come from
+registered copies of the first four flags, and in the following clock ``head_data`` carries the data of the
+entries that the flags showed, from a registered copy. Both copies are stored inverted, so that the flop's
+inverted output drives the port through the port buffer alone.
 
 Merge
 -----
@@ -587,8 +595,10 @@ taken at the typical corner (0.70 V, 25 C).
 
 ``clk`` enters on the south edge in the middle of the centre column, and its tree is rooted there. The tile
 clock pins face the centre column. Each tile gates its own clock with one ``rast_clock_gate`` at the root of
-its tree. The gate is enabled by ``cfg_lane_enable`` or by the tile's own reset, and its test enable is
-``scan_en``. A disabled lane still sees a core reset, because the reset restores the mask to 0xff.
+its tree. This gate is clocked about 300 ps ahead of the registers, so ``cfg_lane_enable`` is registered once
+at the tile boundary on the free-running clock and the gate is enabled by that register or by the tile's own
+reset. The twelve data slots of the quad queue have one gate each below it. Every gate takes ``scan_en`` as
+its test enable. A disabled lane still sees a core reset, because the reset restores the mask to 0xff.
 ``ring_clk`` enters on the west edge and is routed to the station in the centre column.
 
 Port budgets count from the mean clock arrival at the registers. The budgets of every top and tile port are
@@ -605,23 +615,28 @@ split as follows.
 
    * - part of the loop
      - budget (ps)
-   * - tile, clock to the flag pins through the read-pointer multiplexer
+   * - tile, clock to the flag pins from the inverted head flag copies
      - 150
    * - top, wires both ways and the choice logic
      - 550
-   * - tile, one-hot pop pin to queue pointer, occupancy and write enables, with setup and uncertainty
+   * - tile, one-hot pop pin to the queue pointers, occupancy and flags, with setup and uncertainty
      - 300
    * - total
      - 1000
 
-Lanes 2 to 5 abut the centre column, and the flag pins of lanes 0, 1, 6 and 7 lie about 100 um from the
-merge. The loop's cells may be SLVT on both levels, about a thousand cells per tile. The data path has a
-whole clock (head data leave the tile within 100 ps and have 900 ps to the merge output register).
+Lanes 2 to 5 abut the centre column, and the flag pins of lanes 0, 1, 6 and 7 lie about 115 um (a tile and
+a channel) from it. The loop's cells may be SLVT on both levels, about a thousand cells per tile. The pop
+reaches no clock-gate enable, because the slot gates are clocked about 170 ps ahead of the flops.
+
+The data path is outside the loop. Head data leave the tile within 200 ps and have 800 ps to the merge
+output register. A budget of 100 ps would leave 70 ps after the uncertainty, which cannot hold a flop's
+clock-to-output and the port buffer that sign-off requires, while the top's data select has most of a clock
+either way.
 
 The other tile budgets follow from the same floorplan. The bus register sits in the west region and the
-farthest bus pins (lanes 6 and 7) are about 370 um away, so the bus gets 600 ps in the top with repeaters on
-M6 and 400 ps in the tile for the take multiplexer into the input queue. A credit leaves the tile within
-300 ps and is registered where it arrives, so it has 700 ps of wire.
+farthest bus pins (lanes 6 and 7) are up to about 500 um away, so the bus gets 600 ps in the top with
+repeaters on M6 and 400 ps in the tile for the take multiplexer into the input queue. A credit leaves the
+tile within 300 ps and is registered where it arrives, so it has 700 ps of wire.
 
 Resets
 ------
@@ -703,9 +718,10 @@ Floorplan
 Tile outline
 ------------
 
-The tile is square, and one master serves all eight instances. Its core is sized so that the synthesized
-cell area fills 58% of it. The planning figure below is replaced by the first synthesis, and the tile and top
-outlines are fixed from it at RTL freeze.
+The tile is square, and one master serves all eight instances. Its core is sized so that the cell area fills
+58% of it, with every plain flop counted as the scan flop that replaces it at the floorplan. The first
+synthesis (lane-6, RTL ed99876) replaces the planning figure, and the tile and top outlines are fixed from
+it at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -715,28 +731,43 @@ outlines are fixed from it at RTL freeze.
      - first synthesis
    * - cells
      - 26,000
-     - pending
-   * - mean cell area
+     - 46,920
+   * - flops
+     - about 4,300
+     - 4,375
+   * - mean cell area, with scan flops
      - 0.14 um²
-     - pending
+     - 0.130 um²
    * - cell area
      - 3,640 um²
-     - pending
+     - 5,782 um², 6,100.8 um² with scan flops
    * - core area at 58%
      - 6,276 um²
-     - pending
+     - 10,519 um²
    * - core side
      - 79.2 um
-     - pending
+     - 102.6 um (380 rows)
    * - tile outline
      - 80 um square
-     - pending
+     - 104.76 um square
 
-A sixth of the planned cells are scan flops of 0.36 um², about 1,580 um² of the cell area. The outline is the
-core side rounded up to a whole micron, with the core inset 0.4 um on each side.
+The synthesized tile has about 80% more cells than the planning figure, and its planned size is corrected
+to the synthesized one. Most of the excess is in setup, with its carry-save multiplies and its table of
+per-pixel edge offsets, in the quad queue's twelve data slots and in the head flag and data copies. The core
+side is rounded up to whole rows of 0.27 um, and a margin of four rows (1.08 um) on each side gives the
+outline.
 
-The bus, credit and scan pins are on the tile's south edge and face the spine in every orientation. The
-clock, reset, configuration, head and pop pins are on the east edge and face the centre column.
+The first synthesis of the first lane version (Yosys with ABC, before the flow's own mapping) gave 37,705
+cells at 16 pixels per clock and 31,814 at 8. Eight pixels per clock is nearer the planning figure, but it
+breaks the latency bound (section Latency). ``PIXELS_PER_CLOCK`` therefore stays at 16 until a shorter
+pipeline exists.
+
+The bus, take, credit, configuration and scan pins are on the tile's south edge and face the spine in every
+orientation. The clock, reset, head, pop and contract error pins are on the east edge and face the centre
+column. Along the south edge the two records are interleaved bit by bit with the take and credit pins in
+the middle, and the configuration and test pins lie toward the centre column. Along the east edge the pop
+and flag pins come first from the spine, followed by the contract error, clock and reset pins and the head
+data entry by entry. Pins keep 2 um from the corners.
 
 .. list-table::
    :header-rows: 1
@@ -748,20 +779,31 @@ clock, reset, configuration, head and pop pins are on the east edge and face the
      - fit
    * - south
      - spine
-     - ``bus_data``, ``bus_take``, ``bus_credit``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - 521
-     - every second M5 track gives 833 places on 80 um
+     - ``bus_data``, ``bus_take``, ``bus_credit``, ``cfg_scissor_*``, ``cfg_lane_enable``, ``scan_in``,
+       ``scan_out``, ``scan_en``, ``test_mode``
+     - 578
+     - every second M5 track gives 1,050 places on 104.76 um
    * - east
      - centre column
-     - ``clk``, ``rst_n``, ``cfg_*``, ``head_*``
-     - 333
-     - every second M4 track gives 833 places on 80 um
+     - ``clk``, ``rst_n``, ``head_valid``, ``head_end``, ``head_null``, ``head_data``, ``head_pop``,
+       ``cfg_contract_error``
+     - 276
+     - every second M4 track gives 1,050 places on 104.76 um
 
 Top outline
 -----------
 
-The top is two rows of four tiles with a horizontal spine between them. The west-east width is 2.4 times the
-height. Coordinates below are in the core, from its south-west corner.
+The top is two rows of four tiles with a horizontal spine between them. The height is set by the two tile
+rows and the spine, and the west-east width is 2.4 times the height. The figures below come from the top
+placement trial, which used a tile of 105.3 um square as the floorplan generator read it from the tile
+abstract, and they are fixed at RTL freeze. Coordinates are on the die, from its south-west corner, and the
+core is inset 1.08 um on each side.
+
+The two tile rows and a 10 um spine need 220.6 um, which rounds up to 818 rows of 0.27 um (220.86 um). The
+margins give a die 223.020 um high and, at 2.4 to 1, 535.248 um wide with 533.088 um of core width. The
+tiles, two channels of 10 um and the planned regions (west 40 um, centre 25 um, east 8 um) need 514.2 um.
+The 18.9 um left over is shared among the west, centre and east regions in proportion to the logic each
+holds, and the tile columns and rows are then aligned to the routing tracks of their pins.
 
 .. list-table::
    :header-rows: 1
@@ -771,41 +813,41 @@ height. Coordinates below are in the core, from its south-west corner.
      - width (um)
      - contents
    * - west
-     - 0 to 40
-     - 40
+     - 1.080 to 48.000
+     - 46.92
      - bank 0 SRAM column (pins facing east), buffer logic, dispatch and bus register, bank 1 SRAM column
        (pins facing west)
    * - tile column 0
-     - 40 to 120
-     - 80
-     - lane 0 (north), lane 1 (south)
+     - 48.000 to 153.300
+     - 105.3
+     - lane 0 (north, N), lane 1 (south, FS)
    * - channel
-     - 120 to 130
-     - 10
+     - 153.300 to 163.296
+     - 9.996
      - repeaters only
    * - tile column 1
-     - 130 to 210
-     - 80
-     - lanes 2 and 3
+     - 163.296 to 268.596
+     - 105.3
+     - lanes 2 (N) and 3 (FS)
    * - centre column
-     - 210 to 235
-     - 25
+     - 268.596 to 302.724
+     - 34.128
      - merge, ring station, configuration, counters, reset synchronizers, clock entry
    * - tile column 2
-     - 235 to 315
-     - 80
-     - lanes 4 and 5
+     - 302.724 to 408.024
+     - 105.3
+     - lanes 4 (FN) and 5 (S)
    * - channel
-     - 315 to 325
-     - 10
+     - 408.024 to 418.020
+     - 9.996
      - repeaters only
    * - tile column 3
-     - 325 to 405
-     - 80
-     - lanes 6 and 7
+     - 418.020 to 523.320
+     - 105.3
+     - lanes 6 (FN) and 7 (S)
    * - east
-     - 405 to 413
-     - 8
+     - 523.320 to 534.168
+     - 10.848
      - output FIFO
 
 .. list-table::
@@ -815,35 +857,33 @@ height. Coordinates below are in the core, from its south-west corner.
      - y (um)
      - height (um)
    * - south tile row
-     - 0 to 80
-     - 80
+     - 1.236 to 106.536
+     - 105.3
    * - spine
-     - 80 to 90
-     - 10
+     - 106.536 to 116.496
+     - 9.96
    * - north tile row
-     - 90 to 170
-     - 80
+     - 116.496 to 221.796
+     - 105.3
 
-The regions need a core of 413 um by 170 um. The height rounds up to 630 rows of 0.27 um (170.1 um), and
-margins of four rows (1.08 um) on each side give a die 172.26 um high and, at 2.4 to 1, 413.4 um wide. That
-leaves 411.3 um of core width, 1.7 um short of the regions. The core height therefore grows by three rows to
-633 rows (170.91 um), which gives a die of 415.4 um by 173.07 um with 413.2 um of core width. These figures
-follow the planning tile of 80 um and are recomputed from the first synthesis.
+A tile's origin is the south-west corner of its column and row, so lane 0 is placed at (48.000, 116.496) and
+lane 7 at (418.020, 1.236). The north-west tiles are placed N, the south-west FS, the north-east FN and the
+south-east S, so that every tile's bus pins face the spine and its head pins face the centre column.
 
-The north-west tiles are placed N, the south-west FS, the north-east FN and the south-east S, so that every
-tile's bus pins face the spine and its head pins face the centre column. The eight SRAMs stand in two
-columns of four in the west region, two macros above and two below the spine, with a 1.08 um halo. Each
-column holds one bank (four 8.36 um by 33.6 um macros). Between the columns about 19 um remain for the
-buffer logic.
+The eight SRAMs stand in two columns of four in the west region, two macros above and two below the spine,
+with a 1.08 um halo. Each column holds one bank (four 8.36 um by 33.6 um macros). Bank 0 stands at x 1.080,
+placed FN, and bank 1 at x 37.480, placed N, so that both face their pins toward the buffer logic between
+them. The macros of each column are at y 188.304, 154.704, 34.704 and 1.104. Between the columns 25.88 um
+remain inside the halos for the buffer logic.
 
-A 10 um spine has only about 400 routable horizontal tracks on M2, M4 and M6, fewer than the 536 bus, take
+A 9.96 um spine has only about 400 routable horizontal tracks on M2, M4 and M6, fewer than the 536 bus, take
 and credit wires. The bus therefore runs on M6 over each tile row beside the spine, where a tile row offers
-1,250 M6 tracks, and the spine holds only pin taps and repeaters. The tiles use M1 to M5, so M6 and M7 above
-them are free for the top apart from the power connections.
+about 1,650 M6 tracks, and the spine holds only pin taps and repeaters. The tiles use M1 to M5, so M6 and M7
+above them are free for the top apart from the power connections.
 
-The planned top logic (18,000 cells, about 2,520 um²) has about 17,000 um² of core outside the tiles and
-SRAMs. The densest region is the east one, whose 1,367 um² hold the 1,300 flops of the five-beat FIFO (about
-470 um²) and their multiplexers, roughly half full.
+The planned top logic (18,000 cells, about 2,520 um²) has about 26,800 um² of core outside the tiles and
+SRAMs. The densest region is the east one, whose 2,396 um² hold the 1,300 flops of the five-beat FIFO (about
+470 um²) and their multiplexers, about 30% full.
 
 Power
 =====
@@ -854,8 +894,8 @@ is taken at 3 mW, 24 mW for the eight.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add. The tile is
 allowed 1% (7 mV at 0.70 V) and the top 2% (14 mV). The top is fed at bump sites on a 50 um pitch for each
-rail, never over every strap, which gives 8 columns by 3 rows (24 sites per rail) on the 415.4 um by
-173.07 um die. The power and drop figures come from the workload run on the final netlist.
+rail, never over every strap, which gives 10 columns by 4 rows (40 sites per rail) on the 535.248 um by
+223.020 um die. The power and drop figures come from the workload run on the final netlist.
 
 A disabled lane's clock is gated at the root of its tree.
 
@@ -898,8 +938,8 @@ Scan chains stay within one clock domain. Each tile has two chains on ``clk``. T
      - ``ring_clk``
      - 20
 
-At the planning size a tile holds about 4,300 scan flops, about 2,200 per chain, which take 22 us to load
-at 100 MHz. ``scan_out`` of the top and of the tile is tied low in the RTL until scan insertion. The clock
+The synthesized tile holds 4,375 scan flops in chains of 2,188 and 2,187, which take 22 us to load at
+100 MHz. ``scan_out`` of the top and of the tile is tied low in the RTL until scan insertion. The clock
 gates take ``scan_en`` as their test enable, so every gated clock runs during shift.
 
 Verification
@@ -927,16 +967,20 @@ run compares every quad record with the model and the counters after each snapsh
      - fully and partly covered 4x4-quad boxes
      - ``bench_quads_per_clock`` at least 4.0
    * - ``latency``
-     - an idle block and one primitive at a time, including a first quad followed by three empty blocks
+     - an idle block and one primitive at a time, including a first quad followed by three empty blocks.
+       Each primitive of a two-record beat taken into an idle block must end no later than the block walk
+       and the merge allow, counted from the fastest one-block primitive sent alone.
      - ``bench_latency_cycles`` at most 18
    * - ``scissor``
      - odd and even bounds on both axes, primitives outside the scissor on each side
      -
    * - ``masks``
-     - lane masks with one lane, with lanes removed under the pointers, and of zero
-     -
+     - every single-lane and two-lane mask committed in traffic, masks that remove the lanes under the
+       pointers, and a mask of zero. A window of 100 primitives runs on lane 2 alone.
+     - ``bench_single_lane_prims_per_clock`` at most 0.55
    * - ``contract``
-     - out-of-contract, zero-area and empty-box primitives in traffic
+     - out-of-contract, zero-area and empty-box primitives in traffic, one out-of-contract primitive through
+       each lane, and thin slivers
      -
    * - ``core_reset``
      - core reset in traffic, with a beat offered in reset and right after it
@@ -947,6 +991,29 @@ run compares every quad record with the model and the counters after each snapsh
    * - ``backpressure``
      - large primitives behind a stalled east port
      -
+
+The figures of the current RTL (ed99876) are given below. The single-lane figure is the credit limit of 0.5
+within one clock over its window. The mutation runs catch 29 of 30 mutants and 17 of 20 control mutants, and
+line and branch coverage (100% and 98.4%) pass their bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - value
+   * - ``bench_prims_per_clock``
+     - at least 2.0
+     - 2.000
+   * - ``bench_quads_per_clock``
+     - at least 4.0
+     - 4.000
+   * - ``bench_latency_cycles``
+     - at most 18
+     - 17
+   * - ``bench_single_lane_prims_per_clock``
+     - at most 0.55
+     - 0.502
 
 Beside the testbench, a scan shift simulation passes a pattern through every chain, a four-state simulation
 checks that no control output is unknown after reset, and flat timing of the top checks the tile budgets

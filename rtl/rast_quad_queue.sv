@@ -339,7 +339,7 @@ module rast_quad_queue #(
   end
 
   // the copy is stored inverted, because the flops have only an inverting output and the port leaves
-  // within 100 ps of the clock with no room for an inverter
+  // soon after the clock with no room for an inverter
   logic [255:0] head_data_inverted;
 
   always_ff @(posedge clk) begin
