@@ -1,0 +1,36 @@
+# Bump sites, one rail every 50 um each way with the other rail offset by half a pitch. Each site is fed at
+# points on its rail's M9 straps under a 16 um pad, because the thin M9 makes a single point read too much drop.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set pitch [expr {50 * $dbu}]
+set pad [expr {8 * $dbu}]
+set sources [open $::env(POWER_SOURCES) w]
+puts $sources "\[power\]"
+foreach net {VDD VSS} shift {0 0.5} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set points {}
+  set first [expr {int($pitch * (0.25 + $shift))}]
+  for {set y [expr {[$die yMin] + $first}]} {$y <= [$die yMax] - $pad} {incr y $pitch} {
+    for {set x [expr {[$die xMin] + $first}]} {$x <= [$die xMax] - $pad} {incr x $pitch} {
+      foreach strap $straps {
+        lassign $strap strap_x low high
+        if {abs($strap_x - $x) > $pad} continue
+        foreach offset [list -$pad 0 $pad] {
+          set point_y [expr {min(max($y + $offset, $low), $high)}]
+          lappend points [format {["M9", %.3f, %.3f]} [expr {double($strap_x) / $dbu}] [expr {double($point_y) / $dbu}]]
+        }
+      }
+    }
+  }
+  puts $sources "sources.$net = \[\n  [join $points ",\n  "]\n\]"
+  puts "power sources: [llength $points] points for $net"
+}
+close $sources

@@ -1,0 +1,65 @@
+export PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = rast_top
+export PLATFORM = asap7
+
+# design
+export VERILOG_FILES = $(shell python3 $(PROJECT_DIR)/flow/rast_top/sources.py $(PROJECT_DIR)/rtl rast_top rast_lane fakeregfile_128x64)
+export SDC_FILE = $(PROJECT_DIR)/constraints/rast_top.func.sdc
+export TIMING_SDC = $(SDC_FILE)
+
+# hardened tile and sram macros
+LANE_DIR ?= $(PROJECT_DIR)/build/lane
+export LANE_LEF = $(LANE_DIR)/rast_lane.lef
+export LANE_SLOW_LIB = $(LANE_DIR)/rast_lane_slow.lib
+export LANE_FAST_LIB = $(LANE_DIR)/rast_lane_fast.lib
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(LANE_LEF) $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(LANE_SLOW_LIB) $(SRAM_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB) $(SRAM_LIB)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/rast_top/wire_rc.tcl
+
+# synthesis
+# The stock half and full adder map gives ripple carries, 900 ps across the 32-bit event counters.
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# floorplan
+TOP_FLOORPLAN = $(WORK_HOME)/floorplan
+$(TOP_FLOORPLAN)/floorplan.mk: $(PROJECT_DIR)/flow/top_floorplan.py $(LANE_LEF)
+	python3 $(PROJECT_DIR)/flow/top_floorplan.py --out $(TOP_FLOORPLAN) \
+		--tile-lef $(LANE_LEF) --sram-lef $(SRAM_LEF) --tech-lef $(TECH_LEF) --site-lef $(SC_LEF) \
+		--tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+-include $(TOP_FLOORPLAN)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(TOP_FLOORPLAN)/macros.tcl
+export IO_CONSTRAINTS = $(TOP_FLOORPLAN)/pins.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(PROJECT_DIR)/flow/rast_top/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/rast_top/bumps.tcl
+export POWER_SOURCES = $(WORK_HOME)/power_sources.toml
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+# Routability inflation made the global placer diverge inside the narrow east fence.
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rast_top/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
+
+# clock tree and repair
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/rast_top/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/rast_top/post_cts.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
