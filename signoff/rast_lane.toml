@@ -24,11 +24,12 @@ input_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# merge data, selected a clock after the flags
+# merge data, selected a clock after the flags; 200 ps after the clock, since 100 ps left no room for
+# the flop and the port buffer while the top's data select has most of a clock
 [[timing.port]]
 name = ["head_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.9]
+output_ns = [0.0, 0.8]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
