@@ -70,3 +70,15 @@ routed yet, so the DRC column is empty. Area is the synthesized cell area.
      - not run
      - 5,782
      - ``lane_place.rst``
+   * - top trial
+     - working tree, not pinned to a commit; tile abstract of lane-1
+     - detailed placement
+     - -320.3
+     - -26.5
+     - -11 (SRAM pins)
+     - not read
+     - not run
+     - 56,025 (with macros)
+     - ``top_place.rst``
+
+The bench and mutant runs are recorded in ``bench_mutants.rst``.

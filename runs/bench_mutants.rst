@@ -1,0 +1,59 @@
+==================
+Bench and mutants
+==================
+
+The bench (eleven runs) was run with mutants three times. Each run is ``signoff run
+signoff/rast_top.toml --only design,bench,mutants``. The draw follows each expression's text, so the mutants
+change when the RTL changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and bench
+     - all modules
+     - control logic
+     - survivors
+   * - mutants-1
+     - 0364b17
+     - 26 of 30
+     - 15 of 20
+     - 8, 14, 24, 29, 90, 95, 96, 107, 108
+   * - mutants-2
+     - 3c7078b
+     - 29 of 30
+     - 17 of 20
+     - 14, 90, 96, 108
+   * - mutants-3 (clean-clone CI)
+     - 91da76d
+     - 27 of 30
+     - 18 of 20
+     - 13, 14, 23, 90, 99
+
+Mutants-1 showed gaps that the bench then closed. The masks run now commits every single-lane and two-lane
+mask, which reaches every entry of dispatch's lane table (survivor 8). The contract run adds thin slivers whose
+doubled area lies between 1 and 64 units in both windings (24) and one out-of-contract primitive through each
+lane (29). Every snapshot is followed on the ring by reads of registers 4, 5 and 3, which must still show the
+last capture for two ring clocks (95). The latency run checks when each primitive of a two-record beat must
+end, which catches a queue that refuses a block one clock too long (107).
+
+The survivors that remain were read in the RTL and change no output:
+
+- 13, ``u_lane2.lane_enable`` stuck at 1. The disabled lane's clock keeps running. The lane gets no take
+  strobe while it is disabled and its queue stays empty, so only power changes.
+- 14, bit 61 of SRAM word 3 in bank 1 stuck at 1. That is record bit 253, ID bit 13. A quad carries only ID
+  bits 8 to 0, and the lane reads the upper bits nowhere.
+- 90, ``issue & !last`` forced to ``issue`` in the depth walk. The walk also steps on the last block, but that
+  block was captured on the same edge and the next load carries no valid block. The next primitive's load
+  wins over the step.
+- 96 and 99, the block-test pass register stuck at 0. At 16 pixels per clock there is one pass, so the
+  register is loaded with 0 on every load and every step.
+- 108, the reset of the buffer's read row. The mutant turns on a reset write that the normal write overrides
+  whenever the reset is inactive, so it behaves as the original.
+
+Survivor 23 of mutants-3 (bit 28 of the per-quad depth offset from the unclipped to the clipped origin in
+x) is a gap of the bench: it needs a large plane coefficient together with a clip shift. It stays listed
+until a run with such primitives catches it.
+
+Not done: signoff could not try the survivors for differences that no output uses, because the design is
+too large for that analysis, so the arguments above rest on reading the RTL.
