@@ -52,8 +52,10 @@ The survivors that remain were read in the RTL and change no output:
   whenever the reset is inactive, so it behaves as the original.
 
 Survivor 23 of mutants-3 (bit 28 of the per-quad depth offset from the unclipped to the clipped origin in
-x) is a gap of the bench: it needs a large plane coefficient together with a clip shift. It stays listed
-until a run with such primitives catches it.
+x) was a gap of the bench: it needs a large plane coefficient together with a clip shift. The scissor run now
+sends primitives with large positive and negative A and B through every lane with clip shifts of 0 to 3
+quads in x and in y. Mutants-4 (``build/mut23_mutants``, the same RTL with the new vectors) caught it
+(``23,all,caught,test=scissor``) and passed both bars with the other four survivors unchanged.
 
 Not done: signoff could not try the survivors for differences that no output uses, because the design is
 too large for that analysis, so the arguments above rest on reading the RTL.

@@ -415,6 +415,24 @@ def straddle(run, x, y, count):
                 break
 
 
+def wide_plane(run, a, b, across):
+    # lower-right half of a 4x4-quad box at the surface corner, so that every clipped box keeps covered quads
+    vertices = [(fixed(8), 0), (fixed(8), fixed(8)), (0, fixed(8))]
+    probe = rasterize(pack_primitive(vertices, 0, 0, 0, 0), run.core.config)
+    found = [(quad & 0x1fff, (quad >> 13) & 0x1fff) for quad in probe.quads]
+    lines = sorted({qx if across else qy for qx, qy in found})
+    for line in lines[:2]:
+        qx, qy = next(quad for quad in found if (quad[0] if across else quad[1]) == line)
+
+        # C puts this quad mid-range, because one quad of |A| or |B| this large moves the depth past either clamp
+        for _ in range(8):
+            target = run.rng.randrange(1 << 22, 3 << 22)
+            c = (2 * target - a * (4 * qx + 1) - b * (4 * qy + 1)) // 2
+            quads = run.raw(vertices, a, b, c)
+            assert any(quad & 0x3ffffff == qx | (qy << 13) and (quad >> 30) & 0xffffff == target
+                       for quad in quads)
+
+
 def scissor():
     run = Run("scissor", 606, first_ident=0x0c00)
 
@@ -474,6 +492,21 @@ def scissor():
     straddle(run, 100, 14, 3)
     run.config(x_min=0, x_max=16383, y_min=51, y_max=50)
     straddle(run, 20, 50, 3)
+    run.expect()
+
+    # Wide planes with the box clipped zero to three quads in, each through all eight lanes. The quad offsets
+    # from the unclipped origin then reach bit 28 and above, positive and negative.
+    rng = run.rng
+    for shift in range(4):
+        edge = 2 * shift + (shift == 2)
+        slopes = (-rng.randrange(1, 1 << 20), -(5 << 24) - rng.randrange(1 << 20),
+                  (3 << 25) + rng.randrange(1 << 20), (5 << 24) + rng.randrange(1 << 20))
+        run.config(x_min=edge)
+        for slope in slopes:
+            wide_plane(run, slope, rng.randrange(-(1 << 16), 1 << 16), True)
+        run.config(y_min=edge)
+        for slope in slopes:
+            wide_plane(run, rng.randrange(-(1 << 16), 1 << 16), slope, False)
     run.expect()
 
     # full surface again
