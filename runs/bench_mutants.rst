@@ -29,6 +29,11 @@ change when the RTL changes.
      - 27 of 30
      - 18 of 20
      - 13, 14, 23, 90, 99
+   * - mutants-4
+     - 91da76d, new scissor vectors
+     - 28 of 30
+     - 18 of 20
+     - 13, 14, 90, 99
 
 Mutants-1 showed gaps that the bench then closed. The masks run now commits every single-lane and two-lane
 mask, which reaches every entry of dispatch's lane table (survivor 8). The contract run adds thin slivers whose

@@ -28,7 +28,7 @@ Figures come from commit ed99876 (RTL) unless a row says otherwise. Runs are lis
 | sustained quads, more than two quads each | at least 4.0 per clock | 4.000 | bench `test=quads` |
 | latency, input handshake to first quad, idle block | at most 18 clocks | 17 | bench `test=latency` |
 | single enabled lane | about 0.4 to 0.5 primitives per clock | 0.502 | bench `test=masks` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | clean-clone CI run, commit 91da76d |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | mutants-4, RTL 91da76d with the vectors of the next commit |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | clean-clone CI run, commit 91da76d |
 | core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off; within -50 ps at placement | tile -36.6 ps at global placement; top about -320 ps in its trial | lane-6; top trial |
 | hold at FF | at least 0 | not measured | |
@@ -55,7 +55,7 @@ Closed:
   and coverage, the tile through global placement with its checks, the tile's views, top synthesis, and early
   sign-off of both levels.
 
-Open:
+Open (each miss also stands in `signoff/pending`):
 - The top's placement: the trial's worst path was a 32-bit counter built as a ripple of half adders by the
   stock adder map (-320 ps), and the merge loop and the bus were not yet timed across the tile boundary.
 - Flat timing of the merge loop through both levels, the clock trees, routing, GDS, hand-off views, power, IR
