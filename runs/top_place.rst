@@ -59,10 +59,48 @@ The fix is the lane's synthesis recipe at the top too (an empty adder map and no
 top configuration has not yet taken in. Hold at placement was -11 ps at the SRAM write-data pins, which need
 about 50 ps of hold at every corner.
 
+Last trial run
+==============
+
+A later trial (``build/top``, from configuration edits that are not committed because they were not yet
+tested in CI) took the lane's synthesis settings (an empty adder map), which cleared the counters. Its
+placement at SS, with ideal clocks and the same tile abstract, gave WNS -276 ps and TNS -20.2 ns, almost all
+in the merge loop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - worst slack (ps)
+   * - merge loop, outer lanes 0, 1, 6, 7
+     - -276
+   * - merge loop, inner lanes 2 to 5
+     - -212 to -221
+   * - dispatch pointer to the read register's load
+     - -66
+   * - ``quad_valid`` and ``prim_ready`` reset gating
+     - -48 and -29
+   * - dispatch bus to lanes 6 and 7
+     - +185
+   * - merge data into the output register
+     - +220
+   * - credits
+     - +520
+
+The worst loop path runs from lane 7's ``head_end`` to its ``head_pop[1]``. The tile's clock to flag took
+234 ps against its 150 ps budget, the top 702 ps against 550 (about 245 ps of wires and buffers and 460 ps of
+logic), and the tile's pop setup 309 ps against 300. The tile abstract is from lane-1, so the tile's two
+figures predate the flag and pop changes of lane-5 and lane-6.
+
+Global routing of that trial overflowed (83,858 in all: 58,467 on M6, 21,191 on M4), horizontally over the
+tile rows. The head buses of lanes 0, 1, 6 and 7 and the 260-bit beat from the merge to the output FIFO cross
+the inner tiles on M6, which the review's count of spine wires (DR-13) left out. A trial clock tree stopped
+with RSZ-0060 after 7,095 hold buffers on the SRAM write data.
+
 Not run or open
 ===============
 
-The merge loop and the dispatch bus were not timed across the tile boundary: the trial's tile abstract had
-no clock tree and belonged to an older tile, and flat timing of both levels was not run. Global routing, the
-congestion of the spine and of the M6 bus (DR-13), and every later stage are open. The placement figures
-above name no merge or bus path because the counter paths dominated the reports.
+The merge loop misses by 212 to 276 ps across the boundary, so either the merge choice logic or the tile's
+flag and pop paths must lose about 150 ps, or the loop's budget must be reviewed. Flat timing of both levels
+was not run. The M6 overflow needs the bus and head routes planned again. Top scan insertion, IR analysis and
+every later stage are open.

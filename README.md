@@ -30,7 +30,7 @@ Figures come from commit ed99876 (RTL) unless a row says otherwise. Runs are lis
 | single enabled lane | about 0.4 to 0.5 primitives per clock | 0.502 | bench `test=masks` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | mutants-4, RTL 91da76d with the vectors of the next commit |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | clean-clone CI run, commit 91da76d |
-| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off; within -50 ps at placement | tile -36.6 ps at global placement; top about -320 ps in its trial | lane-6; top trial |
+| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off; within -50 ps at placement | tile -36.6 ps at global placement; top -276 ps in its last trial | lane-6; top trial |
 | hold at FF | at least 0 | not measured | |
 | tile starting utilization | 58% | 58.0% | lane-6 floorplan check |
 | tile size | 26,000 cells planned | 46,920 cells, 5,782 um², 104.76 um square | lane-6 |
@@ -56,8 +56,8 @@ Closed:
   sign-off of both levels.
 
 Open (each miss also stands in `signoff/pending`):
-- The top's placement: the trial's worst path was a 32-bit counter built as a ripple of half adders by the
-  stock adder map (-320 ps), and the merge loop and the bus were not yet timed across the tile boundary.
+- The top's placement: in the last trial the merge loop misses by 212 to 276 ps across the tile boundary,
+  and global routing overflows on M6 over the tile rows (`runs/top_place.rst`).
 - Flat timing of the merge loop through both levels, the clock trees, routing, GDS, hand-off views, power, IR
   drop, Vt recovery and the whole sign-off run of each level.
 - The tile's cell count is 80% above the plan. The specification states the synthesized figure.
