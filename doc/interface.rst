@@ -595,7 +595,14 @@ had already seen the acknowledge, nothing is repeated, and the active configurat
 until the next commit. Which of the two happens for a commit acknowledged in the last two ring clocks before
 the reset is free.
 
-The synchronized reset releases after the second ``clk`` edge that samples ``rst_n`` high. ``prim_ready``
+The synchronized reset lasts at least four clocks. A pulse on ``rst_n`` that fewer than four ``clk`` edges
+sample low, down to a single edge, still holds the synchronized reset for exactly four clocks. The tiles
+register the reset once more, so without the stretch a one-clock reset would clear the dispatch and merge
+pointers a clock before the tiles' queues, and the merge would take a stale head from lane 0. A pulse that
+no ``clk`` edge samples low is ignored.
+
+The synchronized reset releases after the second ``clk`` edge that samples ``rst_n`` high, or four clocks
+after it asserted, whichever is later. ``prim_ready``
 rises one clock later, so a beat offered in the first clock after the release is accepted at the end of the
 second. ``quad_valid`` stays low until the first quad arrives. With a commit still requested, ``prim_ready``
 stays high for two clocks and then falls for the repeated commit. Records accepted in those two clocks are
@@ -628,7 +635,8 @@ withdrawn and captures nothing. Because ``ring_rst_n`` is held low for at least 
 dropped both acknowledges before the ring side leaves reset.
 
 The synchronized ring reset releases after the second ``ring_clk`` edge that samples ``ring_rst_n`` high.
-Register 3 bits 2 and 3 show the core's error bits again two ring clocks after the release.
+It is stretched like the core reset, so a pulse that fewer than four ``ring_clk`` edges sample low still
+drops the packets sampled at the four edges that follow the second low sample. Register 3 bits 2 and 3 show the core's error bits again two ring clocks after the release.
 
 Snapshot during a core reset
 ----------------------------

@@ -5,15 +5,27 @@ module rast_reset_sync (
   output logic rst_n_out
 );
 
-  logic stage1;
-  logic stage2;
+  logic       stage1;
+  logic       stage2;
+  logic [4:1] history_n;
+  logic       stretch;
+  logic       held_n;
 
   always_ff @(posedge clk) begin
     stage1 <= rst_n;
     stage2 <= stage1;
   end
 
+  // a reset shorter than four clocks is stretched to four, because the tiles see it a clock later than
+  // the merge and dispatch, and a one-clock reset would leave their pointers out of step
+  always_ff @(posedge clk) begin
+    history_n <= {history_n[3:1], held_n};
+  end
+
+  assign stretch = ~history_n[1] & (history_n[2] | history_n[3] | history_n[4]);
+  assign held_n = stage2 & ~stretch;
+
   // scan controls reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n : stage2;
+  assign rst_n_out = test_mode ? rst_n : held_n;
 
 endmodule
