@@ -5,7 +5,8 @@ Kilcullen-RAST design review
 The plan was reviewed once before design work by reviewers who had no part in it and were given only the
 requirements and the plan. They worked concrete cases through it and reported the faults they could show.
 Every finding was accepted, and none eased a requirement. DR-15 and DR-16 were found later, while the
-specification was written, and DR-17 to DR-19 in the lane placement runs. They are kept in the same form.
+specification was written, and DR-17 to DR-19 in the lane placement runs. DR-20 to DR-22 come from a second
+reading of the plan against the requirements. They are kept in the same form.
 
 Bench runs are named by their ``test=`` argument. Flow runs are named by their record in ``runs/``.
 
@@ -164,3 +165,33 @@ Bench runs are named by their ``test=`` argument. Flow runs are named by their r
        always free, so a held block is written without waiting for the pops, and the pop reaches only the
        pointers, the occupancy and the flags.
      - ``runs/lane_place.rst``, the lane clock-tree run (record to come)
+   * - DR-20
+     - serious
+     - The plan decremented the hop count only of passing packets. If engine 0 served a write of its lane mask
+       and sent it on with hops 0, engine 1 would write the same mask, and so would every later engine. A
+       write refused during a pending commit leaves with ack 0, so the ack bit cannot mark it either. One
+       engine on the bench passes under both readings.
+     - Every packet that leaves a station has its hop count decremented modulo 16, so a served or refused
+       packet leaves with hops 15 and no later station of a chain of at most 16 serves it.
+     - ``make ring-chain`` (two chained engines, a write refused by either engine and one served by the other),
+       ``test=ring`` (a refused packet sent back in passes with hops 14)
+   * - DR-21
+     - serious
+     - The plan bounded in-contract vertex differences below 8 pixels and left open how a box edge on a quad
+       boundary counts. The triangle (0, 0) (8, 0) (0, 8) covers pixel centres 0 to 7, exactly four quads.
+       Counting x = 8.0 as touching quad 4 culls it, and accepting it overflows a 12-bit difference (2048
+       units).
+     - The box is taken over pixel centres (``bx1 = (max(X) - 128) >>> 8``), so that triangle spans quads 0
+       to 3 and is drawn. Differences are sized for the largest in-contract spread, 2302 units (DR-15).
+     - ``test=contract`` (the triangle above, the largest spread and the first spread past it),
+       ``tests/test_model.py``
+   * - DR-22
+     - serious
+     - With a synchronized core reset one clock long in mid-traffic, dispatch and merge cleared at the end of
+       clock t and the tiles, which register the reset once more, at the end of t+1. In t+1 the merge pointed
+       at lane 0 and took that lane's stale head. Dispatch then sent the next primitive to lane 0, and the
+       output order stayed wrong until the next reset or commit.
+     - Both reset synchronizers hold their output low for at least four clocks whatever the pulse width, and
+       ``prim_ready`` and ``quad_valid`` stay low throughout.
+     - ``test=core_reset`` (one-, two- and three-clock resets in mid-traffic), ``test=ring`` (a one-clock ring
+       reset)

@@ -579,7 +579,8 @@ culled without an error. So is a primitive whose tested pixels are all uncovered
 Core reset alone
 ----------------
 
-The synchronized core reset asserts after the second ``clk`` edge that samples ``rst_n`` low. From then on
+The synchronized core reset asserts after the ``clk`` edge that follows the first edge to sample ``rst_n`` low.
+From then on
 ``prim_ready`` and ``quad_valid`` are low, so no transfer completes while the logic behind either port is in
 reset. Beats that transferred before then are lost with the rest of the block's content. A primitive may have
 sent some of its quads, and the rest are not sent.
@@ -596,7 +597,7 @@ until the next commit. Which of the two happens for a commit acknowledged in the
 the reset is free.
 
 The synchronized reset lasts at least four clocks. A pulse on ``rst_n`` that fewer than four ``clk`` edges
-sample low, down to a single edge, still holds the synchronized reset for exactly four clocks. The tiles
+sample low, down to a single edge, holds the synchronized reset for exactly four clocks. The tiles
 register the reset once more, so without the stretch a one-clock reset would clear the dispatch and merge
 pointers a clock before the tiles' queues, and the merge would take a stale head from lane 0. A pulse that
 no ``clk`` edge samples low is ignored.
@@ -611,7 +612,8 @@ processed with the reset configuration.
 Ring reset alone
 ----------------
 
-The synchronized ring reset asserts after the second ``ring_clk`` edge that samples ``ring_rst_n`` low. In its
+The synchronized ring reset asserts after the ``ring_clk`` edge that follows the first edge to sample
+``ring_rst_n`` low, and it lasts at least four ring clocks, like the core reset. In its
 first cycle the commit and snapshot requests drop and registers 4 to 7 clear. One ring clock later the
 shadows return to their reset values. ``ring_out_valid`` is 0 in every ring clock after an edge at which the
 synchronized reset was asserted, so packets sampled in that time are dropped.
@@ -623,20 +625,21 @@ synchronized reset was asserted, so packets sampled in that time are dropped.
      - packet sampled at that edge
    * - first and second after ``ring_rst_n`` falls
      - served
-   * - third after the fall, up to the second after ``ring_rst_n`` rises
+   * - third after the fall, up to the second after ``ring_rst_n`` rises or the sixth after the fall, whichever
+       is later
      - dropped
-   * - third after ``ring_rst_n`` rises, and later
+   * - every later edge
      - served
 
 Traffic on ``clk`` continues. A commit pending in the core is withdrawn. If the core had not loaded, it does
 not load and ``prim_ready`` returns. If the load happened before the core saw the request fall, it loaded
 whole shadows, because the shadows change only one ring clock after the request falls. A pending snapshot is
-withdrawn and captures nothing. Because ``ring_rst_n`` is held low for at least four ring clocks, the core has
-dropped both acknowledges before the ring side leaves reset.
+withdrawn and captures nothing. Because the synchronized ring reset lasts at least four ring clocks, the core
+has dropped both acknowledges before the ring side leaves reset.
 
-The synchronized ring reset releases after the second ``ring_clk`` edge that samples ``ring_rst_n`` high.
-It is stretched like the core reset, so a pulse that fewer than four ``ring_clk`` edges sample low still
-drops the packets sampled at the four edges that follow the second low sample. Register 3 bits 2 and 3 show the core's error bits again two ring clocks after the release.
+The synchronized ring reset releases after the second ``ring_clk`` edge that samples ``ring_rst_n`` high, or
+four ring clocks after it asserted, whichever is later. Register 3 bits 2 and 3 show the core's error bits
+again two ring clocks after the release.
 
 Snapshot during a core reset
 ----------------------------

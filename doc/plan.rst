@@ -469,7 +469,7 @@ Units
      - two-flop synchronizer of a level
    * - ``rast_reset_sync``
      - top
-     - two-flop reset synchronizer, bypassed by ``test_mode``
+     - two-flop reset synchronizer with a four-clock minimum width, bypassed by ``test_mode``
    * - ``rast_lane``
      - tile
      - one lane
@@ -643,12 +643,15 @@ Resets
 
 Each raw reset enters a two-flop synchronizer (``rast_reset_sync``) in its own clock domain. The
 synchronized reset asserts after the second edge that samples the pin low and releases after the second edge
-that samples it high. ``test_mode`` bypasses both synchronizers, so the reset comes straight from the pin, and
+that samples it high, but never less than four clocks after it asserted. The tiles see the core reset a clock
+later than dispatch and merge, and a one-clock reset would let the merge take a stale head from lane 0 before
+the tiles cleared, so a shorter pulse is stretched to four clocks. ``test_mode`` bypasses both synchronizers, so the reset comes straight from the pin, and
 changes nothing else. Every register has a synchronous reset or none (data registers need none), because no
 ASAP7 scan flop has an asynchronous reset. The tile registers the synchronized core reset once at its
 boundary, so tile logic enters and leaves reset one clock after the top's.
 
-``rst_n`` must stay low for at least 8 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles.
+A reset pulse takes effect once an edge of its own clock samples the pin low. Its synchronized reset then lasts
+at least four clocks of that domain, however short the pulse.
 
 .. list-table::
    :header-rows: 1
@@ -980,21 +983,30 @@ run compares every quad record with the model and the counters after each snapsh
      - ``bench_single_lane_prims_per_clock`` at most 0.55
    * - ``contract``
      - out-of-contract, zero-area and empty-box primitives in traffic, one out-of-contract primitive through
-       each lane, and thin slivers
+       each lane, thin slivers, the box (0, 0) (8, 0) (0, 8) in both windings, and spreads of 2302 units
+       (drawn) and 2303 units (culled) on each axis
      -
    * - ``core_reset``
-     - core reset in traffic, with a beat offered in reset and right after it
+     - core reset in traffic, with a beat offered in reset and right after it, and resets of one, two and
+       three clocks in mid-traffic
      -
    * - ``ring``
-     - ring traffic, ring reset, writes during a pending commit
+     - ring traffic, ring reset, writes during a pending commit, ring resets of one, two and three ring
+       clocks, and a refused packet sent back in, which must pass with hops 14
      -
    * - ``backpressure``
      - large primitives behind a stalled east port
      -
 
-The figures of the current RTL (ed99876) are given below. The single-lane figure is the credit limit of 0.5
-within one clock over its window. The mutation runs catch 29 of 30 mutants and 17 of 20 control mutants, and
-line and branch coverage (100% and 98.4%) pass their bars.
+The figures of the current RTL (1c56c9b) are given below. The single-lane figure is the credit limit of 0.5
+within one clock over its window. The mutation run catches 28 of 30 mutants and 18 of 20 control mutants, and
+line and branch coverage (100% and 99.6%) pass their bars.
+
+The sign-off bench holds exactly one instance of ``rast_top``, so two engines on one register ring run in a
+testbench of their own (``make ring-chain``). It chains ``ring_out`` of engine 0 into ``ring_in`` of engine 1
+and checks reads and writes to both engines, a write refused by either engine during its commit, which the
+other must pass without writing, and a refused packet looped until it has passed fifteen more stations. It
+counts the quads of both engines but does not compare them with the model.
 
 .. list-table::
    :header-rows: 1

@@ -163,7 +163,9 @@ module rast_tb;
   longint edge_count = 0;
   bit rst_at0 = 1'b0;
   bit rst_at1 = 1'b0;
-  bit rst_at2 = 1'b0;
+  bit core_sync_reset = 1'b1;
+  int core_stretch = 0;
+  int core_reset_clocks = 16;
   bit monitor_armed = 1'b0;
   west_entry_t west_queue [$];
   bit beat_active = 1'b0;
@@ -217,7 +219,8 @@ module rast_tb;
   int ring_prev_tag = 0;
   bit rrst_at0 = 1'b0;
   bit rrst_at1 = 1'b0;
-  bit rrst_at2 = 1'b0;
+  bit ring_sync_reset = 1'b1;
+  int ring_stretch = 0;
   longint ring_edge_count = 0;
   bit ring_armed = 1'b0;
   bit ring_ready = 1'b0;
@@ -713,12 +716,19 @@ module rast_tb;
     logic [255:0] qdata_now;
 
     edge_count++;
-    rst_at2 = rst_at1;
     rst_at1 = rst_at0;
     rst_at0 = rst_n;
-    active = !rst_at2;
+
+    // The synchronized reset follows rst_n two edges late and, once asserted, stays for at least four clocks.
+    // active: the core was in reset through the clock that ended at this edge. gated: it is in reset after it.
+    active = core_sync_reset;
+    if (!rst_at1 && !core_sync_reset)
+      core_stretch = 4;
+    core_sync_reset = !rst_at1 || core_stretch > 0;
+    if (core_stretch > 0)
+      core_stretch--;
+    gated = core_sync_reset;
     grace = !active && (!rst_at0 || !rst_at1);
-    gated = !rst_at1;
     if (edge_count >= 3)
       monitor_armed = 1'b1;
 
@@ -829,10 +839,16 @@ module rast_tb;
     int tag;
 
     ring_edge_count++;
-    rrst_at2 = rrst_at1;
     rrst_at1 = rrst_at0;
     rrst_at0 = ring_rst_n;
-    active = !rrst_at2;
+
+    // the synchronized ring reset is stretched like the core reset, and a packet sampled while it holds is dropped
+    active = ring_sync_reset;
+    if (!rrst_at1 && !ring_sync_reset)
+      ring_stretch = 4;
+    ring_sync_reset = !rrst_at1 || ring_stretch > 0;
+    if (ring_stretch > 0)
+      ring_stretch--;
     if (ring_edge_count >= 3)
       ring_armed = 1'b1;
 
@@ -1290,7 +1306,98 @@ module rast_tb;
     $display("ring: reset in traffic, %0d records and %0d beats passed meanwhile", records_total - records_before,
              transfers_total - transfers_before);
     ring_check_reset_values();
+
+    // pulses that one, two and three ring edges sample low, the first with a commit held pending
+    for (int low_clocks = 1; low_clocks <= 3; low_clocks++)
+      ring_short_reset(low_clocks, low_clocks == 1);
     ring_lock = 1'b0;
+  endtask
+
+  // A pulse shorter than four ring clocks still drops the packets sampled at the third to the sixth edge after
+  // the fall. The first two packets are served, and the shadows read their reset values afterwards.
+  task automatic ring_short_reset(input int low_clocks, input bit with_commit);
+    logic [31:0] value;
+    ring_packet_t result;
+    ring_packet_t refused;
+    bit dropped;
+    int tags [8];
+    logic [31:0] held [3];
+    longint records_before;
+    longint transfers_before;
+
+    // commit held pending behind a stalled east port, and a write refused by it
+    if (with_commit) begin
+      force_qready_low = 1'b1;
+      repeat (4) core_tick();
+      if (owed_quads() == 0)
+        fail("ring vectors: no quads in flight for the short ring reset");
+      ring_write(0, 32'h0005_0002, 1'b1);
+      ring_write(1, 32'h0009_0003, 1'b1);
+      ring_write(2, 32'h0000_0002, 1'b1);
+      ring_write(3, 32'h1, 1'b1);
+      commit_guard_from = $realtime + 8 * period_ns;
+      commit_guard = 1'b1;
+      ring_push(make_packet(1'b1, 3'd1, 32'h0bad_0001, 4'd0, 1'b0), RingKeep, tags[0]);
+      ring_wait(tags[0], refused, dropped);
+      if (dropped || refused !== make_packet(1'b1, 3'd1, 32'h0bad_0001, 4'd15, 1'b0))
+        fail({"write during a pending commit: got ", packet_text(refused)});
+      ring_read(3, value);
+      if (value[1:0] !== 2'b01)
+        fail($sformatf("ring register 3 reads %h with a commit pending", value));
+      commit_guard = 1'b0;
+    end
+
+    for (int index = 0; index < 3; index++)
+      held[index] = shadow[index];
+    records_before = records_total;
+    transfers_before = transfers_total;
+    ring_push(make_packet(1'b0, 3'd0, 32'h0, 4'd0, 1'b0), RingAssert, tags[0]);
+    for (int index = 1; index < 8; index++) begin
+      case (index)
+        1: ring_push(make_packet(1'b0, 3'd2, 32'h0, 4'd0, 1'b0), RingKeep, tags[index]);
+        2: ring_push(make_packet(1'b1, 3'd0, 32'h0002_0001, 4'd0, 1'b0), RingKeep, tags[index]);
+        3: ring_push(make_packet(1'b0, 3'd1, 32'h0, 4'd0, 1'b0), RingKeep, tags[index]);
+        4: ring_push(make_packet(1'b1, 3'd3, 32'h3, 4'd0, 1'b0), RingKeep, tags[index]);
+        5: ring_push(make_packet(1'b0, 3'd2, 32'h0, 4'd2, 1'b0), RingKeep, tags[index]);
+        6: ring_push(make_packet(1'b0, 3'd2, 32'h0, 4'd0, 1'b0), RingKeep, tags[index]);
+        default: ring_push(make_packet(1'b0, 3'd3, 32'h0, 4'd0, 1'b0), RingKeep, tags[index]);
+      endcase
+      if (index == low_clocks)
+        ring_queue[$].reset_action = RingRelease;
+    end
+    for (int index = 0; index < 8; index++) begin
+      ring_wait(tags[index], result, dropped);
+      if (dropped != (index >= 2 && index <= 5))
+        fail($sformatf("ring reset low at %0d ring edges: packet %0d after the fall %s, got %s", low_clocks, index,
+                       dropped ? "dropped" : "served", packet_text(result)));
+      if (index <= 1 && result.data !== held[2 * index])
+        fail($sformatf("ring reset low at %0d ring edges: read of register %0d at edge %0d gave %h, expected %h",
+                       low_clocks, 2 * index, index + 1, result.data, held[2 * index]));
+      if (index == 6 && result.data !== MaskReset)
+        fail($sformatf("ring reset low at %0d ring edges: mask reads %h after it", low_clocks, result.data));
+      if (index == 7 && result.data[1:0] !== 2'b00)
+        fail($sformatf("ring reset low at %0d ring edges: register 3 reads %h after it", low_clocks, result.data));
+    end
+    ring_check_reset_values();
+
+    // the refused write comes back round as the next station would see it, and must pass without effect
+    if (with_commit) begin
+      ring_push(refused, RingKeep, tags[0]);
+      ring_wait(tags[0], result, dropped);
+      refused.hops = 4'd14;
+      if (dropped || result !== refused)
+        fail({"refused write passing a station: got ", packet_text(result)});
+      ring_read(1, value);
+      repeat (40) core_tick();
+      force_qready_low = 1'b0;
+      for (int wait_clocks = 0; wait_clocks < 200 && transfers_total == transfers_before; wait_clocks++)
+        core_tick();
+      if (transfers_total == transfers_before)
+        fail("ring run: the east port stayed idle after the withdrawn commit");
+    end else if (records_total == records_before && transfers_total == transfers_before)
+      fail($sformatf("ring run: no traffic on the west or east port during the ring reset of %0d edges", low_clocks));
+    $display("ring: reset low at %0d ring edges dropped packets 2 to 5 after the fall, %0d records and %0d beats passed",
+             low_clocks, records_total - records_before, transfers_total - transfers_before);
   endtask
 
   // A commit waits behind the stalled east port when the core reset comes, so the core repeats it after the
@@ -1405,13 +1512,18 @@ module rast_tb;
             if (mark_resets == 1)
               commit_before_reset();
             // rst_n changes only in the drive slot after a falling clk edge, where the monitor expects it
+            core_reset_clocks = payload[7:0] == 8'd0 ? 16 : int'(payload[7:0]);
             core_tick();
             first_access_pending = 1'b1;
             rst_n = 1'b0;
             fork
               begin
-                repeat (16) core_tick();
+                int low_clocks;
+
+                low_clocks = core_reset_clocks;
+                repeat (low_clocks) core_tick();
                 rst_n = 1'b1;
+                $display("core reset: rst_n low at %0d clk edges, released after clock %0d", low_clocks, edge_count);
               end
             join_none
           end

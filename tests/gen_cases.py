@@ -80,12 +80,13 @@ class Run:
     def idle(self, cycles):
         self.ops.append((OP_IDLE, cycles, 0))
 
-    def mark(self, tag):
-        self.ops.append((OP_MARK, tag, 0))
+    def mark(self, tag, payload=0):
+        self.ops.append((OP_MARK, tag, payload))
 
-    def core_reset(self):
+    # clocks: how many clk edges sample rst_n low, 0 for the bench's default
+    def core_reset(self, clocks=0):
         self.core.reset()
-        self.mark(MARK_CORE_RESET)
+        self.mark(MARK_CORE_RESET, clocks)
 
     def expect(self):
         self.drain()
@@ -623,6 +624,20 @@ def contract():
     run.tri(1.50390625, 1.50390625, 10.49609375, 1.50390625, 1.50390625, 10.49609375)
     run.tri(120.49609375, 40.49609375, 111.50390625, 40.49609375, 120.49609375, 31.50390625)
 
+    # 4x4-quad boxes at the surface origin, drawn
+    run.tri(0.0, 0.0, 8.0, 0.0, 0.0, 8.0)
+    run.tri(8.0, 0.0, 8.0, 8.0, 0.0, 8.0)
+    run.tri(0.0, 0.0, 0.0, 8.0, 8.0, 0.0)
+
+    # spread of 2302 units on one axis, then 2303, which is out of contract wherever it lies
+    run.tri(1.50390625, 20.0, 10.49609375, 20.0, 1.50390625, 22.0)
+    run.tri(1.5, 30.0, 10.49609375, 30.0, 1.5, 32.0)
+    run.tri(40.0, 1.50390625, 42.0, 1.50390625, 40.0, 10.49609375)
+    run.tri(50.0, 1.5, 52.0, 10.49609375, 50.0, 10.49609375)
+    run.raw([(fixed(300.0) - 127, fixed(200.0)), (fixed(308.0) + 127, fixed(200.0)), (fixed(300.0), fixed(204.0))])
+    run.raw([(fixed(300.0) - 127, fixed(210.0)), (fixed(308.0) + 128, fixed(210.0)), (fixed(300.0), fixed(214.0))])
+    traffic(2)
+
     # boxes with no pixel centre
     run.tri(50.6, 30.6, 51.4, 30.6, 50.6, 37.0)
     run.tri(60.1, 30.6, 67.0, 31.4, 60.1, 31.4)
@@ -692,6 +707,15 @@ def core_reset():
         run.random_prim()
     run.expect()
 
+    # rst_n low at one, two and three clk edges right behind a burst, traffic straight after each
+    for clocks in (1, 2, 3):
+        for _ in range(20):
+            run.random_prim(max_quads=4, min_size=4.0)
+        run.core_reset(clocks)
+        for _ in range(20):
+            run.random_prim()
+        run.expect()
+
     # reset with nothing in flight
     run.core_reset()
     for _ in range(10):
@@ -709,7 +733,7 @@ def ring():
         run.random_prim()
     # a ring reset leaves the active configuration and the counters alone
     run.mark(MARK_RING_RESET)
-    for _ in range(40):
+    for _ in range(160):
         run.random_prim()
     run.expect()
     for _ in range(30):

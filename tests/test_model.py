@@ -126,6 +126,47 @@ def test_out_of_contract():
     assert core.snapshot() == (2, 1, 1, False, False)
 
 
+def test_box_of_four_quads_at_origin():
+    # bx0 = (0 + 127) >>> 8 = 0 and bx1 = (2048 - 128) >>> 8 = 7, so span_x = span_y = 3 - 0 + 1 = 4
+    prim = record(0, 0, 8, 0, 0, 8, a=256, b=512, c=100)
+    outcome = rasterize(prim, Config())
+    assert not outcome.culled
+    assert not outcome.out_of_contract
+
+    # the hypotenuse is not top-left, so a centre is covered only when px + py < 7
+    assert pixels(prim) == {(x, y) for x in range(8) for y in range(8) if x + y <= 6}
+    assert masks(prim) == [(0, 0, 0xf), (1, 0, 0xf), (0, 1, 0xf), (1, 1, 0xf),
+                           (2, 0, 0xf), (3, 0, 0x1), (2, 1, 0x1),
+                           (0, 2, 0xf), (1, 2, 0x1), (0, 3, 0x1)]
+
+    # Z = 256 * (2 * px + 1) + 512 * (2 * py + 1) + 200 at the upper-left pixel
+    depths = {(q.qx, q.qy): q.depth for q in quads(prim)}
+    assert depths[(0, 0)] == 969 >> 1
+    assert depths[(3, 0)] == 4041 >> 1
+    assert depths[(0, 3)] == 7113 >> 1
+    assert [q.end for q in quads(prim)] == [0] * 9 + [1]
+
+
+def test_first_spread_past_contract():
+    # 385 to 2687 (2302 units): bx0 = 2, bx1 = 9, span 4 - 1 + 1 = 4
+    assert not rasterize(record(1.50390625, 20, 10.49609375, 20, 1.50390625, 22), Config()).out_of_contract
+    assert not rasterize(record(40, 1.50390625, 42, 1.50390625, 40, 10.49609375), Config()).out_of_contract
+
+    # 384 to 2687 (2303 units): bx0 = 1, bx1 = 9, span 4 - 0 + 1 = 5
+    for prim in (record(1.5, 30, 10.49609375, 30, 1.5, 32), record(50, 1.5, 52, 10.49609375, 50, 10.49609375)):
+        assert rasterize(prim, Config()) == ([], True, True)
+
+    # 76,673 to 78,976 (2303 units) with an even bx0: bx0 = 300, bx1 = 308, span 154 - 150 + 1 = 5
+    prim = pack_primitive([(76673, 51200), (78976, 51200), (76800, 52224)], 0, 0, 0, 0)
+    assert rasterize(prim, Config()) == ([], True, True)
+    prim = pack_primitive([(76673, 51200), (78975, 51200), (76800, 52224)], 0, 0, 0, 0)
+    assert not rasterize(prim, Config()).out_of_contract
+
+    core = Core()
+    core.primitive(record(1.5, 30, 10.49609375, 30, 1.5, 32))
+    assert core.snapshot() == (1, 0, 1, True, False)
+
+
 # depth
 
 def test_depth_ties_round_up():
