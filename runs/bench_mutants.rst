@@ -69,5 +69,5 @@ Mutants-5 (``build/bench_h/full``, RTL 1c56c9b with the reset stretch, and the b
 the 8-pixel box, the short resets and the refused packet sent back in) caught 28 of 30 mutants and 18 of 20
 control mutants. The survivors are 13, 14, 90 and 99, the same four as in mutants-4, and the arguments above
 still hold. Coverage in the same run was 100% of lines (939 of 939) and 99.63% of branches. The one branch
-left is the stretch in ``rast_reset_sync``: the bench applies no second reset pulse while a stretch runs, and
-no run can sample the reset low at an edge that the stretch already covers.
+left is the ``test_mode`` side of the reset bypass in ``rast_reset_sync``, because the bench never enters test
+mode. The bench also applies no second reset pulse while a stretch runs.
