@@ -19,8 +19,9 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/rast_top/base
 TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk \
 	WORK_HOME=$(TOP_WORK) PROJECT_DIR=$(CURDIR) NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci synth-lane floorplan-lane place-lane cts-lane route-lane final-lane views-lane \
-	synth-top floorplan-top place-top cts-top route-top final-top
+.PHONY: ci synth-lane floorplan-lane place-lane cts-lane route-lane recover-lane eco-lane final-lane views-lane \
+	signoff-lane \
+	synth-top floorplan-top place-top cts-top route-top recover-top final-top signoff-top
 
 # lane tile
 synth-lane:
@@ -45,20 +46,63 @@ cts-lane: place-lane
 route-lane: cts-lane
 	$(LANE) DONT_USE_CELLS='$(REPAIR_DONT_USE)' route
 
-final-lane: route-lane
-	$(LANE) DONT_USE_CELLS='$(REPAIR_DONT_USE)' finish
+# leakage recovery, then the last timing repair, each on the routed database
+LANE_RUN = $(LANE) DONT_USE_CELLS='$(REPAIR_DONT_USE)' run
 
-# Views are written one corner a session, because with both loaded the fast view takes the slow clock-to-output.
+recover-lane: route-lane
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_recover.odb
+
+$(LANE_RESULTS)/5_4_recover.odb: $(LANE_RESULTS)/5_route.odb flow/rast_lane/recover.tcl flow/rast_lane/session.tcl
+	$(LANE_RUN) RUN_SCRIPT=$(CURDIR)/flow/rast_lane/recover.tcl RUN_LOG_NAME_STEM=5_4_recover
+
+eco-lane: recover-lane
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_5_eco.odb
+
+$(LANE_RESULTS)/5_5_eco.odb: $(LANE_RESULTS)/5_4_recover.odb flow/rast_lane/eco.tcl flow/rast_lane/session.tcl
+	$(LANE_RUN) RUN_SCRIPT=$(CURDIR)/flow/rast_lane/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+
+# The mended database takes the place of the fill stage, which the platform leaves as a copy.
+final-lane: eco-lane
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/6_final.odb
+	CHECK_ODB=$(LANE_RESULTS)/6_final.odb CHECK_SDC=constraints/rast_lane.func.sdc CHECK_CTS=1 \
+		openroad -exit -no_splash -log $(LANE_WORK)/check_final.log flow/scripts/check_stage.tcl
+
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_5_eco.odb
+	cp $(LANE_RESULTS)/5_5_eco.odb $(LANE_RESULTS)/6_1_fill.odb
+	cp $(LANE_RESULTS)/5_5_eco.sdc $(LANE_RESULTS)/6_1_fill.sdc
+	$(LANE) DONT_USE_CELLS='$(REPAIR_DONT_USE)' do-6_final.sdc do-6_report do-gds elapsed
+
+# Views are written one corner a session, because with several loaded the fast view takes the slow clock-to-output.
+# The routed tile also hands off its netlist, parasitics, constraints and GDS.
 views-lane:
-	$(LANE) CORNERS=slow do-generate_abstract
-	$(LANE) CORNERS=fast do-generate_abstract
-	cp $(LANE_RESULTS)/rast_lane.lef $(LANE_RESULTS)/rast_lane_slow.lib $(LANE_RESULTS)/rast_lane_fast.lib $(LANE_WORK)/
+	for corner in slow fast typical; do \
+		$(LANE_RUN) RUN_SCRIPT=$(CURDIR)/flow/rast_lane/views.tcl VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=7_views_$$corner \
+			|| exit 1; \
+	done
+	cp $(LANE_RESULTS)/rast_lane.lef $(LANE_RESULTS)/rast_lane_slow.lib $(LANE_RESULTS)/rast_lane_fast.lib \
+		$(LANE_RESULTS)/rast_lane_typical.lib $(LANE_WORK)/
+	if [ -z "$(ABSTRACT_SOURCE)" ]; then \
+		cp $(LANE_RESULTS)/6_final.v $(LANE_WORK)/rast_lane.v && \
+		cp $(LANE_RESULTS)/6_final.spef $(LANE_WORK)/rast_lane.spef && \
+		cp $(LANE_RESULTS)/6_final.sdc $(LANE_WORK)/rast_lane.sdc && \
+		cp $(LANE_RESULTS)/6_final.gds $(LANE_WORK)/rast_lane.gds; \
+	fi
+
+signoff-lane:
+	signoff run signoff/rast_lane.toml -j $(NUM_CORES) --out build/lane_signoff
 
 # top level
 synth-top:
 	$(TOP) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
 
+# Scan flops replace the plain ones in the synthesized database, once for each synthesis.
+TOP_SCAN_LOG = $(TOP_WORK)/scan_replace.log
+
 floorplan-top: synth-top
+	if [ ! -e $(TOP_SCAN_LOG) ] || [ $(TOP_RESULTS)/1_synth.odb -nt $(TOP_SCAN_LOG) ]; then \
+		SCAN_ODB=$(TOP_RESULTS)/1_synth.odb PROJECT_DIR=$(CURDIR) \
+			openroad -exit -no_splash -log $(TOP_SCAN_LOG) flow/rast_top/scan_replace.tcl && touch $(TOP_SCAN_LOG); \
+	fi
 	$(TOP) DONT_USE_CELLS='$(REPAIR_DONT_USE)' floorplan
 
 place-top: floorplan-top
@@ -70,18 +114,57 @@ cts-top: place-top
 route-top: cts-top
 	$(TOP) DONT_USE_CELLS='$(REPAIR_DONT_USE)' route
 
-final-top: route-top
-	$(TOP) DONT_USE_CELLS='$(REPAIR_DONT_USE)' finish
+# leakage recovery on the routed database, with the tile's own recovery script
+TOP_RUN = $(TOP) DONT_USE_CELLS='$(REPAIR_DONT_USE)' run
+
+recover-top: route-top
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_recover.odb
+
+$(TOP_RESULTS)/5_4_recover.odb: $(TOP_RESULTS)/5_route.odb flow/rast_lane/recover.tcl flow/rast_lane/session.tcl
+	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/rast_lane/recover.tcl RUN_LOG_NAME_STEM=5_4_recover
+
+# The recovered database takes the place of the fill stage, which the platform leaves as a copy.
+final-top: recover-top
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.odb
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_4_recover.odb
+	cp $(TOP_RESULTS)/5_4_recover.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_4_recover.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	$(TOP) DONT_USE_CELLS='$(REPAIR_DONT_USE)' do-6_final.sdc do-6_report do-gds elapsed
+
+signoff-top:
+	signoff run signoff/rast_top.toml -j $(NUM_CORES) --out build/top_signoff
+
+# Every level from the checkout to GDS, then the sign-off command and the project's own checks. A level that
+# fails sign-off does not stop the rest, and the target fails at the end.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory final-lane
+	$(MAKE) --no-print-directory views-lane
+	$(MAKE) --no-print-directory final-top
+	status=0; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k checks xcheck ring-chain || status=1; \
+	exit $$status
 
 # continuous integration
 # The lane runs through global placement in its own folder, and its views from there let the top synthesise.
 CI_LANE = $(CURDIR)/build/ci/lane
 CI_TOP = $(CURDIR)/build/ci/top
 
+# The function checks and the flow run side by side.
 ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+
+ci-function:
 	python3 -m pytest -q tests/test_model.py
 	python3 tests/gen_cases.py --check
 	signoff run signoff/rast_top.toml --only lock,design,bench,mutants,coverage --out build/ci/bench
+	$(MAKE) --no-print-directory xcheck XCHECK_WORK=$(CURDIR)/build/ci/xcheck
+	$(MAKE) --no-print-directory ring-chain CHAIN_WORK=$(CURDIR)/build/ci/ring_chain
+
+ci-flow:
 	$(MAKE) place-lane LANE_WORK=$(CI_LANE)
 	signoff run signoff/rast_lane.toml --early $(CI_LANE)/results/asap7/rast_lane/base/3_3_place_gp.odb \
 		--out build/ci/early-lane
@@ -89,3 +172,68 @@ ci:
 	$(MAKE) synth-top TOP_WORK=$(CI_TOP) LANE_DIR=$(CI_LANE)
 	signoff run signoff/rast_top.toml --early $(CI_TOP)/results/asap7/rast_top/base/1_2_yosys.v \
 		--out build/ci/early-top
+
+# four-state check of the top's outputs after both resets, and two engines on one register ring
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/rast_top.json'))['files']))")
+XCHECK_WORK = $(CURDIR)/build/xcheck
+CHAIN_WORK = $(CURDIR)/build/ring_chain
+
+.PHONY: ci-function ci-flow xcheck ring-chain
+
+xcheck:
+	FLOW_HOME=$(FLOW_HOME) python3 checks/xcheck.py --out $(XCHECK_WORK)
+
+ring-chain:
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		-j 2 --output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0" \
+		--top-module rast_ring_chain_tb --Mdir $(CHAIN_WORK) tb/rast_cell_models.sv $(RTL_FILES) tb/rast_ring_chain_tb.sv
+	$(CHAIN_WORK)/Vrast_ring_chain_tb > $(CHAIN_WORK)/run.log || (tail -n 5 $(CHAIN_WORK)/run.log; false)
+	grep -qx 'BENCH PASS' $(CHAIN_WORK)/run.log
+
+# project checks
+# Each takes its databases from the variables below, by default the final results of build/lane and build/top.
+CHECKS_WORK = $(CURDIR)/build/checks
+CHECK_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
+CHECK_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+CHECK_LANE_SYNTH ?= $(LANE_RESULTS)/1_synth.odb
+CHECK_LANE_PLACED ?= $(CHECK_LANE_ODB)
+CHECK_LANE_LIBS ?= $(LANE_WORK)/rast_lane_slow.lib $(LANE_WORK)/rast_lane_fast.lib
+VT_LANE_BEFORE ?= $(LANE_RESULTS)/5_route.odb
+VT_LANE_AFTER ?= $(LANE_RESULTS)/5_4_recover.odb
+VT_LANE_FINAL ?= $(LANE_RESULTS)/6_final.odb
+VT_TOP_BEFORE ?= $(TOP_RESULTS)/5_route.odb
+VT_TOP_AFTER ?= $(TOP_RESULTS)/5_4_recover.odb
+VT_TOP_FINAL ?= $(TOP_RESULTS)/6_final.odb
+SCAN_SIMULATOR ?= icarus
+
+.PHONY: checks check-scan-lane check-scan-top check-flat-timing check-vt-lane check-vt-top check-floorplan-figures
+
+check-scan-lane:
+	python3 checks/scan_shift.py lane $(CHECK_LANE_ODB) --simulator $(SCAN_SIMULATOR) --out $(CHECKS_WORK)/scan-lane
+
+check-scan-top:
+	python3 checks/scan_shift.py top $(CHECK_TOP_ODB) --lane-odb $(CHECK_LANE_ODB) --simulator $(SCAN_SIMULATOR) \
+		--out $(CHECKS_WORK)/scan-top
+
+check-flat-timing:
+	python3 checks/flat_timing.py --top-odb $(CHECK_TOP_ODB) --lane-odb $(CHECK_LANE_ODB) --out $(CHECKS_WORK)/flat-timing
+
+check-vt-lane:
+	python3 checks/vt_mix.py lane --before $(VT_LANE_BEFORE) --after $(VT_LANE_AFTER) --final $(VT_LANE_FINAL) \
+		--out $(CHECKS_WORK)/vt-lane
+
+check-vt-top:
+	python3 checks/vt_mix.py top --before $(VT_TOP_BEFORE) --after $(VT_TOP_AFTER) --final $(VT_TOP_FINAL) \
+		--lane-lib $(CHECK_LANE_LIBS) --out $(CHECKS_WORK)/vt-top
+
+# The tile's starting utilization is held by the floorplan check.
+check-floorplan-figures:
+	status=0; \
+	$(OPENROAD_PYTHON) tests/check_floorplan.py lane flow/rast_lane/config.mk $(CHECK_LANE_SYNTH) \
+		$(CHECK_LANE_PLACED) || status=1; \
+	$(OPENROAD_PYTHON) checks/floorplan_figures.py $(CHECK_TOP_ODB) || status=1; \
+	exit $$status
+
+checks:
+	$(MAKE) --no-print-directory -k check-scan-lane check-scan-top check-flat-timing check-vt-lane check-vt-top \
+		check-floorplan-figures

@@ -19,7 +19,11 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # boundary cells
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The tile's timing views are written with undriven inputs, because write_timing_model adds the driver's delay
+# into every arc, the clock's too, and the top times its own drivers.
+if {![info exists ::LANE_VIEWS]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -59,10 +59,25 @@ set_output_delay {*}$core -max 400 [get_ports {scan_out[19:0]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[19:0]}]
 set_output_delay {*}$ring -max 4000 [get_ports {scan_out[20]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[20]}]
+
+# test controls
 set_input_delay {*}$core -max 400 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 400 [get_ports test_mode]
 set_input_delay {*}$core -min 0 [get_ports test_mode]
+if {![info exists ::SIGNOFF_MODE]} {
+  # The flow leaves scan_en free, and the ring chain's enables would otherwise be timed from clk into the
+  # asynchronous ring_clk. They take the ring port budget instead, because that chain shifts on ring_clk,
+  # and each clock times only the enables of its own chains.
+  set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
+  # Setup through scan_en is judged in shift, at 10 ns. In func it is held low, as sign-off holds it, and its
+  # tree across all eight tiles would otherwise take the repair's effort from the real paths.
+  set_false_path -setup -through [get_ports scan_en]
+}
 
 # raw resets
 # rst_n and ring_rst_n are asynchronous to every clock and reach only the first stage of their own

@@ -793,6 +793,15 @@ data entry by entry. Pins keep 2 um from the corners.
      - 276
      - every second M4 track gives 1,050 places on 104.76 um
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 1c56c9b. The frozen tile outline is 105.03 um square (core 102.87 um, 381 rows),
+from the routed tile of run lane-7, and the floorplan generator gives the top a die of 533.952 um by 222.480 um
+(2.400 to 1) for that tile, with plain channels of 9.978 um and a spine of 9.960 um. The figures of the next
+section come from the earlier trial tile and show how the generator divides the width. Later RTL changes need
+a reason from a report, a review or a failing test.
+
 Top outline
 -----------
 
@@ -905,8 +914,10 @@ A disabled lane's clock is gated at the root of its tree.
 Threshold voltages
 ------------------
 
-Synthesis and repair use RVT and LVT cells. SLVT is allowed only in timing repair, where the merge loop may
-take about a thousand SLVT cells per tile. After routing, a recovery step swaps cells to RVT in order of
+Synthesis and repair use RVT and LVT cells. SLVT is allowed only in timing repair and on the merge loop, which
+may take about a thousand SLVT cells per tile. At the top, every cell on a path from a tile's head flags to a
+tile's pop (about 430 to 520 cells) is set to SLVT at the end of the floorplan stage, because at RVT and LVT
+the choice logic alone takes 600 to 660 ps of the loop's 550 ps share. After routing, a recovery step swaps cells to RVT in order of
 slack and re-times every corner.
 
 A project script counts the mix of each level before and after recovery. It counts the standard-cell

@@ -18,9 +18,10 @@ TILE_ORIENT = {("north", "west"): "N", ("south", "west"): "FS",
                ("north", "east"): "FN", ("south", "east"): "S"}
 MIRROR_Y = {"N": False, "FS": True, "FN": False, "S": True}
 
-# registers fenced by instance name, first match wins; the west logic and the glue stay free
-FENCES = [("u_dispatch.credit_centre", "centre"), ("u_input.", ""), ("u_dispatch.", ""),
-          ("u_output.", "east"), ("u_", "centre")]
+# Registers fenced by instance name, first match wins. The input buffer and dispatch stay free in the west,
+# because a fence there left the port buffers no room and the global placer diverged.
+FENCES = [("u_dispatch.credit_centre", "centre"), ("u_output.", "east"), ("u_merge.", "centre"),
+          ("u_ring", "centre"), ("u_counters.", "centre"), ("u_core_reset.", "centre")]
 
 
 def dbu(value):
@@ -88,7 +89,7 @@ def read_tracks(path):
 
 
 def pin_side(shapes, width, height):
-    layer, (x0, y0, x1, y1) = shapes[0]
+    _, (x0, y0, x1, y1) = shapes[0]
     distances = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}
     return min(distances, key=distances.get)
 
@@ -252,21 +253,11 @@ def write_macros(result, path, tile_master, sram_master):
     tiles = " ".join(f"{{{index} {um(x)} {um(y)} {orient}}}" for index, x, y, orient in result["tiles"])
     srams = " ".join(f"{{{bank} {part} {um(x)} {um(y)} {orient}}}" for bank, part, x, y, orient in result["srams"])
     core = result["core"]
-    spine_low = result["rows"]["south"] + result["tile"][1]
-    spine_high = result["rows"]["north"]
-    west_span = (result["columns"][0], result["columns"][1] + result["tile"][0])
-    east_span = (result["columns"][2], result["columns"][3] + result["tile"][0])
-    channels = [(result["columns"][0] + result["tile"][0], result["columns"][1]),
-                (result["columns"][2] + result["tile"][0], result["columns"][3])]
-    soft = [(west_span[0], spine_low, west_span[1], spine_high),
-            (east_span[0], spine_low, east_span[1], spine_high)]
-    soft += [(low, core[1], high, core[3]) for low, high in channels]
-    soft_text = " ".join("{" + " ".join(um(v) for v in box) + "}" for box in soft)
     halo = result["halo"]
     spine = (result["rows"]["south"] + result["tile"][1], result["rows"]["north"])
+    boxes = []
     areas = {"centre": (result["centre"][0] + halo, result["centre"][1] - halo),
              "east": (result["east"][0] + halo, core[2])}
-    boxes = []
     for name, (low, high) in areas.items():
         for y0, y1 in ((core[1], spine[0]), (spine[1], core[3])):
             boxes.append(f"{{{name} {low} {y0} {high} {y1}}}")
@@ -309,8 +300,8 @@ foreach slot {{{srams}}} {{
 
 # region fences
 # Registers join the fence of their unit by name. Logic cells then join the fence that all their fenced
-# loads share, so that each unit's logic stays with its registers. The spine rows stay outside the fences
-# for the glue logic, which no fence takes.
+# loads share, so that each unit's logic stays with its registers. Glue logic that feeds several units
+# joins no fence and may use the spine rows, which the fences leave out.
 set block [ord::get_db_block]
 foreach box {{{fence_text}}} {{
   lassign $box name x0 y0 x1 y1
@@ -329,7 +320,7 @@ foreach inst [$block getInsts] {{
   foreach rule {{{rule_text}}} {{
     lassign $rule prefix area
     if {{[string first $prefix [$inst getName]] == 0}} {{
-      set name [expr {{$area eq "" ? "-" : $area}}]
+      set name $area
       break
     }}
   }}
@@ -365,9 +356,7 @@ while {{1}} {{
 }}
 
 dict for {{inst name}} $fence {{
-  if {{$name ne "-"}} {{
-    $group($name) addInst $inst
-  }}
+  $group($name) addInst $inst
 }}
 foreach name [array names group] {{
   puts "fence $name: [llength [$group($name) getInsts]] instances"

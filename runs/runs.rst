@@ -3,9 +3,10 @@ Runs
 ====
 
 Every run that decided something, in order. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
-derates and 30 ps setup uncertainty, with ideal clocks before the tree. Hold is at the same corner before
-the tree. Overflow is the global placer's routability estimate (overflowed tiles); no run has been globally
-routed yet, so the DRC column is empty. Area is the synthesized cell area.
+derates and 30 ps setup uncertainty, with ideal clocks before the tree. Hold is at the same corner before the
+tree and at the fast corner after it. Before routing, overflow is the global placer's routability estimate
+(overflowed tiles); after it, the global router's overflow. Area is the synthesized cell area unless the row
+says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -80,5 +81,25 @@ routed yet, so the DRC column is empty. Area is the synthesized cell area.
      - not run
      - 56,025 (with macros)
      - ``top_place.rst``
+   * - lane-7
+     - 1c56c9b (lane RTL of ed99876)
+     - GDS, leakage recovery, last repair, views
+     - +1.8 (extracted, SS)
+     - 0
+     - -1.6 (extracted, FF)
+     - none at global route
+     - 0 router markers after 5 passes
+     - 6,106 (synthesis), 6,407 at global route
+     - ``lane_full.rst``
+   * - top-2
+     - 1c56c9b; tile views of a lane placement and tree of the same RTL
+     - global route (detailed route running)
+     - -19.2 (tree); -99.6 (global route, unrepaired)
+     - -0.33; -16.4
+     - +33.1 (tree); -50.4 (global route)
+     - 0 (117,072 with stock router settings)
+     - not run
+     - 4,702 (standard cells at global route)
+     - ``top_route.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.

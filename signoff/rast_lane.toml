@@ -80,3 +80,8 @@ reason = "scan flops replace the plain ones at the floorplan and are stitched in
 synth = "build/lane/results/asap7/rast_lane/base/1_2_yosys.v"
 odb = "build/lane/results/asap7/rast_lane/base/6_final.odb"
 gds = "build/lane/results/asap7/rast_lane/base/6_final.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["bus_data[249]", "bus_data[250]", "bus_data[251]", "bus_data[252]", "bus_data[253]", "bus_data[254]", "bus_data[255]", "bus_data[505]", "bus_data[506]", "bus_data[507]", "bus_data[508]", "bus_data[509]", "bus_data[510]", "bus_data[511]", "test_mode"]
+reason = "a quad carries only ID bits 8 to 0, so ID bits 15 to 9 of each record on the bus are never read; test_mode bypasses only the reset synchronizers, which sit at the top"

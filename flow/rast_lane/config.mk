@@ -47,3 +47,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+
+# leakage recovery and the last repair, in ps
+# Both time the routed tile as sign-off does (extracted parasitics read for each corner, the committed SDC read
+# after the tree), so their margins are small. The pop paths into the queue pointers leave hold only a few ps
+# beside their setup, so the last repair holds 3 ps there rather than the flat top's 4 to 6.
+export RECOVER_SETUP_MARGIN = 5
+export RECOVER_HOLD_MARGIN = 8
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 3

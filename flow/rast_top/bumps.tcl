@@ -20,9 +20,12 @@ foreach net {VDD VSS} shift {0 0.5} {
   set first [expr {int($pitch * (0.25 + $shift))}]
   for {set y [expr {[$die yMin] + $first}]} {$y <= [$die yMax] - $pad} {incr y $pitch} {
     for {set x [expr {[$die xMin] + $first}]} {$x <= [$die xMax] - $pad} {incr x $pitch} {
+      # the pad is centred on the rail's nearest strap
+      set nearest [lindex [lsort -real -index 0 [lmap strap $straps {list [expr {abs([lindex $strap 0] - $x)}] {*}$strap}]] 0]
+      lassign $nearest distance centre low high
       foreach strap $straps {
         lassign $strap strap_x low high
-        if {abs($strap_x - $x) > $pad} continue
+        if {abs($strap_x - $centre) > $pad} continue
         foreach offset [list -$pad 0 $pad] {
           set point_y [expr {min(max($y + $offset, $low), $high)}]
           lappend points [format {["M9", %.3f, %.3f]} [expr {double($strap_x) / $dbu}] [expr {double($point_y) / $dbu}]]

@@ -13,10 +13,12 @@ LANE_DIR ?= $(PROJECT_DIR)/build/lane
 export LANE_LEF = $(LANE_DIR)/rast_lane.lef
 export LANE_SLOW_LIB = $(LANE_DIR)/rast_lane_slow.lib
 export LANE_FAST_LIB = $(LANE_DIR)/rast_lane_fast.lib
+export LANE_GDS = $(LANE_DIR)/rast_lane.gds
 export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(LANE_LEF) $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(LANE_SLOW_LIB) $(SRAM_LIB)
+export ADDITIONAL_GDS = $(LANE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # libraries and corners
@@ -43,6 +45,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOORPLAN)/macros.tcl
 export IO_CONSTRAINTS = $(TOP_FLOORPLAN)/pins.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/rast_top/loop_vt.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/rast_top/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/rast_top/bumps.tcl
 export POWER_SOURCES = $(WORK_HOME)/power_sources.toml
@@ -50,10 +53,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-# Routability inflation made the global placer diverge inside the narrow east fence.
 export PLACE_DENSITY = 0.60
+# Routability inflation made the global placer diverge inside the narrow east fence.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rast_top/post_global_place.tcl
+export SCAN_BUFFER = BUFx2_ASAP7_75t_L
+# The global placer can leave a stray cell over a tile, more than the stock 500 sites from a free row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
 
 # clock tree and repair
@@ -63,3 +69,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/rast_top/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rast_top/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rast_top/post_global_route.tcl
+# The antenna pass after global routing builds wires from the guides with the router's default vias, which
+# name none above M6 during that stage, and it crashed there. The pass after detailed routing stands in.
+export SKIP_ANTENNA_REPAIR = 1
+
+# leakage recovery, in ps
+export RECOVER_SETUP_MARGIN = 5
+export RECOVER_HOLD_MARGIN = 8

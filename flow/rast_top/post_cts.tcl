@@ -1,7 +1,6 @@
-# srams onto the leaf net of the nearest register
-set block [ord::get_db_block]
+# srams onto the leaf net of the nearest core register
 set sinks {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock_pins -clock clk] {
   set iterm [sta::sta_to_db_pin $pin]
   if {[[[$iterm getInst] getMaster] isBlock]} continue
   lassign [$iterm getAvgXY] found x y

@@ -7,3 +7,11 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# core and ring chains
+# A chain never ends on a synchroniser's first stage, whose output is the one that can go metastable.
+source $::env(PROJECT_DIR)/flow/scan.tcl
+scan_stitch {{clk 16 4} {ring_clk 20 1}} {*stage1*}
+
+# port and scan buffers join the supplies
+global_connect

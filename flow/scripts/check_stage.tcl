@@ -1,4 +1,5 @@
 # CHECK_ODB names the database, CHECK_SDC its constraint files and CHECK_LIBS any Liberty beyond the kit's.
+# CHECK_CTS set means the tree is built, so that the port budgets count from its mean arrival.
 set failures {}
 suppress_message STA 1111
 suppress_message STA 1212
@@ -11,6 +12,9 @@ foreach lib [expr {[info exists ::env(CHECK_LIBS)] ? $::env(CHECK_LIBS) : ""}] {
 }
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
+if {[info exists ::env(CHECK_CTS)]} {
+  set ::clock_tree_built 1
+}
 
 # constraints
 foreach sdc $::env(CHECK_SDC) {
@@ -22,6 +26,10 @@ foreach sdc $::env(CHECK_SDC) {
       lappend failures "[file tail $sdc]: $line"
     }
   }
+}
+
+if {[info exists ::env(CHECK_CTS)]} {
+  set_propagated_clock [all_clocks]
 }
 
 # endpoints

@@ -7,20 +7,25 @@ east, in primitive order. It is hardened in ASAP7 at 1.0 GHz as the top level `r
 instances of the lane tile `rast_lane` and eight `fakeregfile_128x64` two-port SRAMs. A register ring on its
 own 100 MHz clock carries the scissor rectangle, the lane-enable mask, status and four event counters.
 
-![rast_lane after global placement, cells coloured by unit](runs/lane_place.png)
+![rast_lane routed, cells coloured by unit](runs/lane_final.png)
 
-The picture is the lane tile of run lane-6 after global placement (104.76 um square): the input queue along
-the south edge where the bus pins are, setup and the block test across the middle, and the quad queue along
-the east edge where the merge pins are.
+The picture is the routed lane tile of run lane-7 (105.03 um square): the input queue along the south edge
+where the bus pins are, setup and the block test across the middle, and the quad queue along the east edge
+where the merge pins are.
 
 **The design is not signed off.** The specification, the model, the RTL and the bench are complete, and the
-bench meets the throughput and latency targets. The lane tile is placed within 5% of the period. The top has
-been floorplanned and placed as a trial only, and it misses timing by far. No level has been routed, and no
-whole `signoff run` has been made.
+bench meets the throughput and latency targets. The lane tile has been routed to GDS with setup met and hold
+1.6 ps short at one endpoint, and its leakage recovery and views are built. The top has been placed, clock-tree
+built and globally routed against tile views from an earlier build of the same RTL; it has not reached GDS. No
+whole `signoff run` has passed at either level.
+
+RTL freeze is declared at commit 1c56c9b: the tile is 105.03 um square and the top die 533.952 um by 222.480 um.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from commit ed99876 (RTL) unless a row says otherwise. Runs are listed in `runs/runs.rst`.
+Figures come from commit 1c56c9b (RTL) unless a row says otherwise. Runs are listed in `runs/runs.rst`. Top
+figures rest on tile abstracts and the typical-only SRAM model and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,38 +33,44 @@ Figures come from commit ed99876 (RTL) unless a row says otherwise. Runs are lis
 | sustained quads, more than two quads each | at least 4.0 per clock | 4.000 | bench `test=quads` |
 | latency, input handshake to first quad, idle block | at most 18 clocks | 17 | bench `test=latency` |
 | single enabled lane | about 0.4 to 0.5 primitives per clock | 0.502 | bench `test=masks` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | mutants-4, RTL 91da76d with the vectors of the next commit |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | clean-clone CI run, commit 91da76d |
-| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off; within -50 ps at placement | tile -36.6 ps at global placement; top -276 ps in its last trial | lane-6; top trial |
-| hold at FF | at least 0 | not measured | |
-| tile starting utilization | 58% | 58.0% | lane-6 floorplan check |
-| tile size | 26,000 cells planned | 46,920 cells, 5,782 um², 104.76 um square | lane-6 |
-| top outline | west-east width 2.4 times the height | 535.248 x 223.020 um (2.400) | top trial floorplan |
-| plain channels between tiles | at most 10 um | 9.996 um | top trial floorplan |
-| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | not measured; at global placement the tile is 75.8% RVT, 24.2% LVT, no SLVT | lane-6 |
-| static IR drop | 3% per rail (1% tile, 2% top) | not measured | |
-| routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile M1 to M5 held by the floorplan check; top set in its configuration | lane-6 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | mutants-5 |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | mutants-5 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +1.8 ps routed (extracted); top -19.2 ps after the tree, -99.6 ps at global route before repair | lane-7; top-2 |
+| placed slack, both levels | at least -50 ps | tile -14.5 ps; top merge loop -8.4 ps flat, top overall -145.5 ps flat before repair | lane-7; top-2 |
+| hold at FF | at least 0 | tile -1.6 ps (one endpoint, sign-off's reading); top +33.1 ps after the tree | lane-7; top-2 |
+| tile starting utilization | 58% | 57.7% | lane-7 floorplan |
+| tile size | 26,000 cells planned | 46,916 cells, 6,106 um² with scan flops, 105.03 um square | lane-7 |
+| top outline | west-east width 2.4 times the height | 533.952 x 222.480 um (2.400) for the lane-7 tile | floorplan generator |
+| plain channels between tiles | at most 10 um | 9.96 to 9.98 um | top-2 floorplan; generator with the lane-7 tile |
+| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 82.6% RVT, 14.8% LVT, 2.6% SLVT; top not recovered | lane-7 |
+| leakage recovery | a summary before and after, with timing | tile 0.708 to 0.273 mW at SS, setup +2.4 to +1.6 ps | lane-7 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile passed sign-off's ir check in its first run; top not measured | lane-7 |
+| routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M1 to M5; top set in its configuration | lane-7 |
 
 ## Closed and open
 
 Closed:
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and design review (`doc/design_review.rst`,
-  DR-1 to DR-19), with the tile outline and the top floorplan from measured runs.
+  DR-1 to DR-22).
 - Bit-exact Python model with hand-worked tests, and the generated bench vectors.
-- RTL of every unit at full size, and a self-checking bench of eleven runs that passes.
-- Mutants and coverage pass their bars. The survivors of the last mutant draws are argued in
-  `runs/bench_mutants.rst` to change no output.
-- The tile's constraints, flow, pin plan, scan insertion (two chains) and floorplan check; the tile placed
-  within 5% of the period.
-- CI (`.ci/run`, which calls `make ci`) on a clean clone: model tests, the vector check, the bench with mutants
-  and coverage, the tile through global placement with its checks, the tile's views, top synthesis, and early
-  sign-off of both levels.
+- RTL of every unit at full size, and a self-checking bench of eleven runs that passes, with a four-state
+  simulation of the top and a bench of two engines on one ring. Mutants and coverage pass their bars.
+- RTL freeze, with the outlines above.
+- The tile routed to GDS with leakage recovery and hand-off views (LEF, slow, fast and typical Liberty,
+  netlist, SPEF, SDC, GDS) built by `make`.
+- The top's merge loop at placement: -8.4 ps in flat timing, with the loop's cells at SLVT.
+- The top's global route without overflow.
+- The project's own checks (`checks/`): scan shift through every chain of both levels (passed at placement),
+  flat timing, Vt mix and leakage, floorplan figures; each was seen to fail on a bad input.
+- CI (`.ci/run`, which calls `make ci`).
 
 Open (each miss also stands in `signoff/pending`):
-- The top's placement: in the last trial the merge loop misses by 212 to 276 ps across the tile boundary,
-  and global routing overflows on M6 over the tile rows (`runs/top_place.rst`).
-- Flat timing of the merge loop through both levels, the clock trees, routing, GDS, hand-off views, power, IR
-  drop, Vt recovery and the whole sign-off run of each level.
+- The tile's whole sign-off run after the rebuilt recovery stage; the first run showed routing markers that
+  the recovery session had dropped, one hold miss of 1.6 ps, 12 slew misses on the `scan_en` tree and six M2
+  shapes missing from the GDS (`runs/lane_full.rst`).
+- The top with the routed tile: floorplan, placement, clock tree and routing again from the lane-7 views, then
+  leakage recovery, GDS and the whole sign-off run (`runs/top_route.rst`).
+- The gating of `quad_valid` and `prim_ready` by the synchronized reset misses by 100 to 145 ps before repair.
 - The tile's cell count is 80% above the plan. The specification states the synthesized figure.
 - The locked sign-off files give a planned size of 52,000 cells for the tile and 36,000 for the top, twice the
   requirement's 26,000 and 18,000. The project's own figures above are held to the requirement's numbers.
@@ -73,6 +84,7 @@ Open (each miss also stands in `signoff/pending`):
 | `model/` | bit-exact Python reference model |
 | `tb/` | self-checking top-level testbench |
 | `tests/` | model tests, the vector generator (`tests/cases/` holds its output) and the floorplan check |
+| `checks/` | the project's own checks: scan shift, four-state simulation, flat timing, Vt mix, floorplan figures |
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD-flow-scripts configurations and hooks, floorplan and pin generators, scan stitching, timing and picture scripts |
 | `designs/`, `signoff/` | sign-off configurations and the locked limits |
@@ -91,9 +103,13 @@ The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, vector check, bench with mutants and coverage, the tile through global placement with its checks, views, top synthesis, early sign-off of both levels |
-| `make place-lane`, `make cts-lane`, `make place-top` | one level through a stage under `build/` |
-| `make views-lane` | the tile's LEF and its slow and fast Liberty, one corner a session |
+| `make ci` | model tests, vector check, bench with mutants and coverage, four-state simulation, two chained engines; beside them the tile through global placement with its checks, its views, top synthesis, and early sign-off of both levels |
+| `make signoff` | every level from the checkout to GDS, the sign-off command on both levels, and the project's own checks (hours) |
+| `make final-lane`, `make final-top` | one level through routing, leakage recovery and GDS under `build/`; `place-lane`, `cts-lane`, `route-lane`, `recover-lane`, `eco-lane` and the top's stages stop earlier |
+| `make views-lane` | the tile's LEF, its slow, fast and typical Liberty (one corner a session), netlist, SPEF, SDC and GDS |
+| `make signoff-lane`, `make signoff-top` | the sign-off command on one level |
+| `make checks` | scan shift simulation of every chain, flat timing of the top, Vt mix and leakage of both levels, floorplan figures |
+| `make xcheck`, `make ring-chain` | the four-state simulation, and two engines on one register ring |
 | `python3 -m pytest tests/test_model.py` | hand-worked cases of the reference model |
 | `python3 tests/gen_cases.py --check` | regenerates the bench vectors and compares them with `tests/cases/` |
 
