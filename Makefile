@@ -153,9 +153,14 @@ signoff:
 CI_LANE = $(CURDIR)/build/ci/lane
 CI_TOP = $(CURDIR)/build/ci/top
 
-# The function checks and the flow run side by side.
+# The function checks and the flow run side by side, as two shell jobs: the flow's own makefile is not safe
+# under a parallel make.
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory ci-flow & flow=$$!; \
+	$(MAKE) --no-print-directory ci-function; function=$$?; \
+	wait $$flow; flow=$$?; \
+	echo "ci: function checks exit $$function, flow exit $$flow"; \
+	test $$function -eq 0 && test $$flow -eq 0
 
 ci-function:
 	python3 -m pytest -q tests/test_model.py
