@@ -93,7 +93,7 @@ says otherwise.
      - ``lane_full.rst``
    * - top-2
      - 1c56c9b; tile views of a lane placement and tree of the same RTL
-     - global route (detailed route running)
+     - global route (detailed route stopped at 30% of its first pass)
      - -19.2 (tree); -99.6 (global route, unrepaired)
      - -0.33; -16.4
      - +33.1 (tree); -50.4 (global route)
@@ -103,3 +103,6 @@ says otherwise.
      - ``top_route.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.
+
+``signoff.csv`` holds the figures of the last recorded sign-off run of each level. It is written by
+``signoff run --record`` and is not edited by hand.

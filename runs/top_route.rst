@@ -148,7 +148,10 @@ which comes from the centre column about 250 um away, through the four-clock str
 Not run or open
 ===============
 
-Detailed routing of top-2 was still running when this record was written. top-2 cannot be signed off against
+Detailed routing of top-2 reached 30% of its first pass with 5,729 violations and was then stopped, so top-2
+has no DRC count. A run on the lane-7 views (top-3, ``build/top_final``) reached global placement, where the
+flat merge loop read +11.8 to +99.1 ps; its flat check also found 3,872 drivers without parasitics at that stage,
+which were not looked into, and the run was stopped there. top-2 cannot be signed off against
 the routed tile, because the lane-7 tile is 105.03 um square and 804 of its 856 pins lie elsewhere: the top has
 to be floorplanned and placed again from the lane-7 LEF, which gives a die of 533.952 um by 222.480 um. The
 top's leakage recovery, GDS, hand-off and whole sign-off run have not been made.

@@ -15,7 +15,8 @@ where the merge pins are.
 
 **The design is not signed off.** The specification, the model, the RTL and the bench are complete, and the
 bench meets the throughput and latency targets. The lane tile has been routed to GDS with setup met and hold
-1.6 ps short at one endpoint, and its leakage recovery and views are built. The top has been placed, clock-tree
+1.6 ps short at one endpoint, its leakage recovery and views are built, and its whole sign-off run fails on two
+checks with two more open. The top has been placed, clock-tree
 built and globally routed against tile views from an earlier build of the same RTL; it has not reached GDS. No
 whole `signoff run` has passed at either level.
 
@@ -44,7 +45,7 @@ figures rest on tile abstracts and the typical-only SRAM model and are estimates
 | plain channels between tiles | at most 10 um | 9.96 to 9.98 um | top-2 floorplan; generator with the lane-7 tile |
 | Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 82.6% RVT, 14.8% LVT, 2.6% SLVT; top not recovered | lane-7 |
 | leakage recovery | a summary before and after, with timing | tile 0.708 to 0.273 mW at SS, setup +2.4 to +1.6 ps | lane-7 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile passed sign-off's ir check in its first run; top not measured | lane-7 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile passed sign-off's ir check; top not measured | lane-7 |
 | routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M1 to M5; top set in its configuration | lane-7 |
 
 ## Closed and open
@@ -65,9 +66,10 @@ Closed:
 - CI (`.ci/run`, which calls `make ci`).
 
 Open (each miss also stands in `signoff/pending`):
-- The tile's whole sign-off run after the rebuilt recovery stage; the first run showed routing markers that
-  the recovery session had dropped, one hold miss of 1.6 ps, 12 slew misses on the `scan_en` tree and six M2
-  shapes missing from the GDS (`runs/lane_full.rst`).
+- The tile's sign-off (`runs/lane_full.rst`): 22 checks pass, including routing, DRC, LVS, IR, equivalence and
+  the gate-level bench. Open are one hold miss of 1.6 ps at FF, 12 slew misses of 4 ps on the `scan_en` tree,
+  a port skew of 60.7 ps against 50 on the free-running branch, and 117 registers whose next state the `rtl`
+  check finds different from the RTL, not yet traced.
 - The top with the routed tile: floorplan, placement, clock tree and routing again from the lane-7 views, then
   leakage recovery, GDS and the whole sign-off run (`runs/top_route.rst`).
 - The gating of `quad_valid` and `prim_ready` by the synchronized reset misses by 100 to 145 ps before repair.
