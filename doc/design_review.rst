@@ -44,8 +44,8 @@ Bench runs are named by their ``test=`` argument. Flow runs are named by their r
      - The quad queue is a circular buffer, so a pop moves only the read pointer and the occupancy. The pop
        count is one-hot and arrives by 700 ps, the loop is split 150, 550 and 300 ps, and its cells may be
        SLVT on both levels.
-     - ``runs/lane_place.rst``, ``runs/top_place.rst``, ``runs/top_flat_timing.rst`` (placed loop at SS,
-       timed flat across the tile boundary)
+     - ``runs/lane_place.rst``, ``runs/top_place.rst``, ``runs/top_route.rst`` (placed loop at SS with its
+       cells at SLVT, -8.4 ps timed flat across the tile boundary in top-2)
    * - DR-4
      - serious
      - With scissor x minimum 5, the triangle (3, 0) (9, 0) (3, 6) covered pixel (4, 0), because the scissor
@@ -156,7 +156,7 @@ Bench runs are named by their ``test=`` argument. Flow runs are named by their r
        300 ps ahead of the registers, and the enable missed by 106.5 ps after the tree in lane-2.
      - ``cfg_lane_enable`` is registered once at the tile boundary on the free-running clock, and that
        register drives the gate.
-     - the lane clock-tree run (record to come)
+     - ``runs/lane_full.rst`` (lane-7, routed: the lane enable still misses hold by 1.6 ps at FF)
    * - DR-19
      - serious
      - The pop reached the enables of the per-entry clock gates of the quad queue, which are clocked about
@@ -164,7 +164,7 @@ Bench runs are named by their ``test=`` argument. Flow runs are named by their r
      - The data are stored in twelve slots for the eight entries. The four slots at the write pointer are
        always free, so a held block is written without waiting for the pops, and the pop reaches only the
        pointers, the occupancy and the flags.
-     - ``runs/lane_place.rst``, the lane clock-tree run (record to come)
+     - ``runs/lane_place.rst``, ``runs/lane_full.rst``
    * - DR-20
      - serious
      - The plan decremented the hop count only of passing packets. If engine 0 served a write of its lane mask
