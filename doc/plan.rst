@@ -541,6 +541,11 @@ forms one loop from the tiles' queue registers through the top and back into the
 Timing). The choice (lane and entry for each slot) is registered, and in the next clock it selects the
 tiles' ``head_data`` into the merge output register, so the data path is outside the loop.
 
+The pointer moves by up to four enabled lanes per clock, so the merge needs the lanes one to seven enabled
+steps after the pointer. These come from registered step tables of one, two and four enabled lanes, which
+follow the lane mask and change only at a commit load or a core reset. Each lane in that order is then at
+most three table steps from registers.
+
 Register ring and configuration
 -------------------------------
 
@@ -801,6 +806,25 @@ from the routed tile of run lane-7, and the floorplan generator gives the top a 
 (2.400 to 1) for that tile, with plain channels of 9.978 um and a spine of 9.960 um. The figures of the next
 section come from the earlier trial tile and show how the generator divides the width. Later RTL changes need
 a reason from a report, a review or a failing test.
+
+Two top-level changes followed the freeze, both for placed timing of run top-3, whose report showed -197 ps
+through the merge's lane order and -220 ps in flat timing from the core reset synchronizer to the tiles.
+Neither changes a port, a register's function or a cycle count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - reason
+   * - ``rast_merge``
+     - lanes after the pointer from registered step tables of one, two and four lanes, in place of a chain
+       of seven single steps
+     - the chain was eleven gates deep from the step registers (top-3 placement, -197 ps)
+   * - ``rast_reset_sync``
+     - the stretch condition registered from the history's next values
+     - the synchronized reset left four gates after its flops ahead of a fanout of about 1,000 registers
+       and eight tiles (top-3 flat timing at global placement, -220 ps)
 
 Top outline
 -----------

@@ -50,13 +50,27 @@ module rast_merge (
     add_counts = sum;
   endfunction
 
+  // lanes reached from a one-hot lane set through a step matrix; row from of the matrix holds the lanes
+  // that lane from leads to
+  function automatic logic [7:0] step_through(input logic [7:0] lanes, input logic [63:0] matrix);
+    logic [7:0] reached;
+    reached = 8'd0;
+    for (int from = 0; from < 8; from++)
+      reached = reached | ({8{lanes[from]}} & matrix[8 * from +: 8]);
+    step_through = reached;
+  endfunction
+
   // offset of slot q in the choice, entries 0..q of every lane
   function automatic integer select_base(input integer slot);
     select_base = 4 * slot * (slot + 1);
   endfunction
 
-  logic [7:0]  successor [8];
-  logic [7:0]  successor_d [8];
+  logic [63:0] successor;
+  logic [63:0] successor_d;
+  logic [63:0] successor_2;
+  logic [63:0] successor_2_d;
+  logic [63:0] successor_4;
+  logic [63:0] successor_4_d;
   logic [7:0]  order [8];
   logic [3:1]  step_allowed;
   logic [3:1]  step_allowed_d;
@@ -96,16 +110,23 @@ module rast_merge (
   logic [2:0]  ends;
   logic [7:0]  in_flight;
 
-  // successor[from][to]: lane to is the next enabled lane after lane from
+  // successor[8 * from + to]: lane to is the next enabled lane after lane from. successor_2 and
+  // successor_4 lead two and four enabled lanes on. All three follow lane_enable, which changes only at a
+  // commit load or a core reset, and are registered, so the merge order below takes at most three steps
+  // from registers in place of seven.
   always_comb begin
     for (int from = 0; from < 8; from++) begin
       for (int to = 0; to < 8; to++) begin
-        successor_d[from][to] = lane_enable[to];
+        successor_d[8 * from + to] = lane_enable[to];
         for (int distance = 1; distance < (to - from + 8) % 8; distance++)
-          successor_d[from][to] = successor_d[from][to] & ~lane_enable[(from + distance) % 8];
+          successor_d[8 * from + to] = successor_d[8 * from + to] & ~lane_enable[(from + distance) % 8];
       end
-      successor_d[from][from] = lane_enable[from] && lane_enable == 8'(1 << from);
+      successor_d[8 * from + from] = lane_enable[from] && lane_enable == 8'(1 << from);
     end
+    for (int from = 0; from < 8; from++)
+      successor_2_d[8 * from +: 8] = step_through(successor_d[8 * from +: 8], successor_d);
+    for (int from = 0; from < 8; from++)
+      successor_4_d[8 * from +: 8] = step_through(successor_2_d[8 * from +: 8], successor_2_d);
     enabled_count = 4'd0;
     for (int lane = 0; lane < 8; lane++)
       enabled_count = enabled_count + 4'(lane_enable[lane]);
@@ -116,19 +137,22 @@ module rast_merge (
 
   always_ff @(posedge clk) begin
     step_allowed <= step_allowed_d;
-    for (int from = 0; from < 8; from++)
-      successor[from] <= successor_d[from];
+    successor <= successor_d;
+    successor_2 <= successor_2_d;
+    successor_4 <= successor_4_d;
   end
 
   // lanes 0..7 steps after the oldest open primitive, from registers only. The first step is the
-  // merge pointer itself.
+  // merge pointer itself; step k goes through the matrices of the binary digits of k.
   always_comb begin
     order[0] = visit[0];
-    for (int step = 1; step < 8; step++) begin
-      order[step] = 8'd0;
-      for (int from = 0; from < 8; from++)
-        order[step] = order[step] | ({8{order[step - 1][from]}} & successor[from]);
-    end
+    order[1] = step_through(visit[0], successor);
+    order[2] = step_through(visit[0], successor_2);
+    order[3] = step_through(order[2], successor);
+    order[4] = step_through(visit[0], successor_4);
+    order[5] = step_through(order[4], successor);
+    order[6] = step_through(order[4], successor_2);
+    order[7] = step_through(order[6], successor);
   end
 
   // per lane: entries needed to finish the open primitive, or all visible ones

@@ -7,7 +7,7 @@ module rast_reset_sync (
 
   logic       stage1;
   logic       stage2;
-  logic [4:1] history_n;
+  logic [3:1] history_n;
   logic       stretch;
   logic       held_n;
 
@@ -17,12 +17,14 @@ module rast_reset_sync (
   end
 
   // a reset shorter than four clocks is stretched to four, because the tiles see it a clock later than
-  // the merge and dispatch, and a one-clock reset would leave their pointers out of step
+  // the merge and dispatch, and a one-clock reset would leave their pointers out of step. The stretch
+  // keeps the output low while its low has lasted fewer than four clocks. It is registered from the
+  // history's next values, so that the output is one gate from flops ahead of its wide fanout.
   always_ff @(posedge clk) begin
-    history_n <= {history_n[3:1], held_n};
+    history_n <= {history_n[2:1], held_n};
+    stretch <= ~held_n & (history_n[1] | history_n[2] | history_n[3]);
   end
 
-  assign stretch = ~history_n[1] & (history_n[2] | history_n[3] | history_n[4]);
   assign held_n = stage2 & ~stretch;
 
   // scan controls reset straight from the pin

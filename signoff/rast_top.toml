@@ -42,19 +42,19 @@ reason = "ring reset pin, asynchronous to ring_clk, into its two-stage synchroni
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.commit_req", "u_ring.snapshot_req"]
-gated_by = ["u_core_reset.stage2", "u_core_reset.history_n"]
+gated_by = ["u_core_reset.stage2", "u_core_reset.history_n", "u_core_reset.stretch"]
 reason = "commit and snapshot requests, level signals of a four-phase handshake from ring_clk into clk; the stages clear on the synchronized core reset, stretched to four clocks"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.commit_ack", "u_ring.snapshot_ack"]
-gated_by = ["u_ring_reset.stage2", "u_ring_reset.history_n"]
+gated_by = ["u_ring_reset.stage2", "u_ring_reset.history_n", "u_ring_reset.stretch"]
 reason = "commit and snapshot acknowledges, level signals of a four-phase handshake from clk back into ring_clk; the stages clear on the synchronized ring reset, stretched to four clocks"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.status_contract_error", "u_ring.status_mask_error"]
-gated_by = ["u_ring_reset.stage2", "u_ring_reset.history_n"]
+gated_by = ["u_ring_reset.stage2", "u_ring_reset.history_n", "u_ring_reset.stretch"]
 reason = "sticky status levels read on the ring; each bit has its own synchronizer, cleared by the synchronized ring reset, and their relative order is free"
 
 [[crossing]]

@@ -57,6 +57,7 @@ export PLACE_DENSITY = 0.60
 # Routability inflation made the global placer diverge inside the narrow east fence.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rast_top/post_global_place.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/rast_top/post_resize.tcl
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 # The global placer can leave a stray cell over a tile, more than the stock 500 sites from a free row.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}

@@ -1,0 +1,5 @@
+# Setup repair at placement. The stock placement step repairs slew, load and fanout only, so the wide nets
+# of the synchronized core reset (about 1,000 top registers, the eight tiles and the port gates at both
+# edges) and the merge order's selects come out buffered for load and not for time. Repairing them here
+# lets placed timing show the design's own paths; hold waits for the clock tree.
+repair_timing_helper -setup
