@@ -124,8 +124,10 @@ $(TOP_RESULTS)/5_4_recover.odb: $(TOP_RESULTS)/5_route.odb flow/rast_lane/recove
 	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/rast_lane/recover.tcl RUN_LOG_NAME_STEM=5_4_recover
 
 # The recovered database takes the place of the fill stage, which the platform leaves as a copy.
+# The sign-off configuration reads a committed copy of the bump feed points that the grid hook writes.
 final-top: recover-top
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.odb
+	tail -n +2 signoff/rast_top.power.toml | cmp - $(TOP_WORK)/power_sources.toml
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_4_recover.odb
 	cp $(TOP_RESULTS)/5_4_recover.odb $(TOP_RESULTS)/6_1_fill.odb

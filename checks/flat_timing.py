@@ -87,11 +87,9 @@ def results(report):
             found["loop"].append(words[1:])
         else:
             found[words[0]] = words[1:]
-    for kind, pattern in (("unannotated", r"Found (\d+) unannotated drivers"),
-                          ("partial", r"Found (\d+) partially unannotated drivers")):
-        match = re.search(pattern, text)
-        if match:
-            found[kind] = [match.group(1)]
+    match = re.search(r"Found (\d+) partially unannotated drivers", text)
+    if match:
+        found["partial"] = [match.group(1)]
     errors = [line for line in text.splitlines() if re.match(r"\s*(Error|ERROR)\b", line)
               or re.search(r"Warning \d+: .*\.sdc line \d+, .*(not found|no valid objects)", line)]
     return found, errors
@@ -168,8 +166,9 @@ def main():
         partial = int(number(found.get("partial"), "partly annotated driver count", report))
         if unannotated:
             fail(f"{mode} {corner}: {unannotated} drivers without parasitics")
+        idle = int(number(found.get("idle_drivers"), "count of drivers without loads", report))
         if mode == MODES[0] and corner == args.corners[0]:
-            print(f"      parasitics: {partial} drivers partly annotated")
+            print(f"      parasitics: {partial} drivers partly annotated, {idle} drivers without loads left out")
         if mode == "shift":
             held = int(number(found.get("scan_enables"), "scan enable count", report))
             print(f"      shift {corner}: scan_en held at 1 on the SE pins of {held} scan flops, free at the clock gates")

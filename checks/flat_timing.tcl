@@ -55,7 +55,45 @@ if {$::env(FLAT_PROPAGATED)} {
 if {$::env(FLAT_TOP_SPEF) ne ""} {
   read_spef $::env(FLAT_TOP_SPEF)
 }
-report_parasitic_annotation
+# A driver with no load has nothing to annotate: the clock tree's dummy loads, and ports that a tile leaves
+# unread. Those are counted apart.
+with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
+}
+set unannotated 0
+set idle 0
+set section ""
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $name -> partly]} {
+    puts $line
+    set section [expr {$partly eq "" ? "whole" : "partial"}]
+    continue
+  }
+  if {$name eq "" || $section ne "whole"} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "unannotated driver $name not found"
+  }
+  set loads {}
+  if {$net ne ""} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  }
+  if {[llength $loads] == 0} {
+    incr idle
+  } else {
+    incr unannotated
+    puts "unannotated driver: $name"
+  }
+}
+result unannotated $unannotated
+result idle_drivers $idle
 
 # summary
 set setup [sta::worst_slack_cmd max]

@@ -1,4 +1,4 @@
-include = "signoff/rast_top.limits.toml"
+include = ["signoff/rast_top.limits.toml", "signoff/rast_top.power.toml"]
 design = "designs/rast_top.json"
 
 [[mode]]

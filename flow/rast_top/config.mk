@@ -70,6 +70,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/rast_top/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+# The west input register and the SRAM write pins take about 7,400 hold buffers, past the stock cap of 20% of
+# the instances.
+export REPAIR_BUFFER_PERCENT = 35
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rast_top/pre_global_route.tcl

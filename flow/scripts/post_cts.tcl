@@ -4,7 +4,11 @@ read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+set repair_args {}
+if {[info exists ::env(REPAIR_BUFFER_PERCENT)]} {
+  lappend repair_args -max_buffer_percent $::env(REPAIR_BUFFER_PERCENT)
+}
+repair_timing_helper {*}$repair_args
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
