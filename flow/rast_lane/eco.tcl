@@ -24,8 +24,102 @@ proc missed {} {
 # half a million markers after a fresh global route, so misses that swaps cannot mend stay for the report.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set db [ord::get_db]
+
+proc faster_twin {inst from to} {
+  set name [[$inst getMaster] getName]
+  if {[lane_vt $name] ne $from} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster [regsub "_${from}\$" $name _$to]]
+}
+
+# buffers between the port and a pin, port first
+proc driver_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      }
+    }
+    if {[llength $inputs] != 1} break
+    set chain [linsert $chain 0 $inst]
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $chain
+}
+
+# free-running branch
+# The reset and lane_enable registers sit behind the 14 delay buffers that latency balancing put on the
+# free-running branch, so they are clocked about 60 ps after the mean of the port registers, against a limit of
+# 50. The first eight buffers from the port take SLVT, which clocks both registers about 27 ps earlier at SS and
+# 7 ps earlier at FF. The earlier clock also mends the hold misses at lane_enable.
+set branch_swaps 8
+set branch {}
+foreach register {reset$_DFF_P_ lane_enable$_DFF_P_} {
+  set chain [driver_chain [[sta::sta_to_db_inst [get_cells $register]] findITerm CLK]]
+  if {$branch eq ""} {
+    set branch $chain
+  } else {
+    set shared {}
+    foreach inst $branch other $chain {
+      if {$inst ne $other} break
+      lappend shared $inst
+    }
+    set branch $shared
+  }
+}
+if {[llength $branch] < $branch_swaps} {
+  utl::error FLW 9202 "eco: the free-running branch has [llength $branch] shared buffers, fewer than $branch_swaps"
+}
+set clock_swaps 0
+foreach inst [lrange $branch 0 [expr {$branch_swaps - 1}]] {
+  set twin [faster_twin $inst L SL]
+  if {$twin eq "NULL"} continue
+  puts "eco: clock buffer [$inst getName] to [$twin getName]"
+  $inst swapMaster $twin
+  incr clock_swaps
+}
+
+# scan_en tree
+# The enable is static in functional operation and held by case analysis in both sign-off modes, so its tree has
+# no timing of its own. An RVT driver whose net slews within 20 ps of the limit at SS takes LVT.
+set slew_limit [sta::max_slew_check_limit]
+set slew_swaps 0
+sta::delays_invalid
+set queue [get_cells -of_objects [get_pins -of_objects [get_nets scan_en]]]
+while {[llength $queue]} {
+  set cell [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set worst 0
+  foreach net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] {
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+      set next [get_cells -of_objects $load]
+      if {[regexp {^(BUF|INV)} [get_property $next ref_name]]} {
+        lappend queue $next
+      }
+    }
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set twin [faster_twin $inst R L]
+  if {$worst > $slew_limit - 20 && $twin ne "NULL"} {
+    puts [format "eco: %s to %s (slew %.1f ps, limit %.1f ps)" [$inst getName] [$twin getName] $worst $slew_limit]
+    $inst swapMaster $twin
+    incr slew_swaps
+  }
+}
+sta::delays_invalid
+set swaps "clock buffers to SLVT $clock_swaps, scan_en drivers to LVT $slew_swaps"
+
 if {![missed]} {
-  finish $source "nothing to mend" 5_5_eco_before.spef $corners
+  finish $source $swaps 5_5_eco_before.spef $corners
 }
 
 # setup: faster flavours on the failing paths
@@ -40,7 +134,6 @@ if {[sta::worst_slack_cmd max] < 0} {
 # pins move apart with the flavour, and this session reads a swapped flop's checks wrongly, so only a fresh
 # session can judge the result.
 # Endpoints are read first, because a slack query frees the paths of the search.
-set db [ord::get_db]
 set cells {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
   lappend cells [[get_property $path endpoint] instance]
@@ -72,4 +165,4 @@ sta::delays_invalid
 if {[missed]} {
   utl::warn FLW 9201 "eco: misses remain after the flavour swaps"
 }
-finish $source "flavour swaps: [dict size $flops] capture flops to RVT" 5_5_eco_before.spef $corners
+finish $source "$swaps, [dict size $flops] capture flops to RVT" 5_5_eco_before.spef $corners
