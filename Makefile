@@ -21,7 +21,7 @@ TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/
 
 .PHONY: ci synth-lane floorplan-lane place-lane cts-lane route-lane recover-lane eco-lane final-lane views-lane \
 	signoff-lane \
-	synth-top floorplan-top place-top cts-top route-top recover-top final-top signoff-top
+	synth-top floorplan-top place-top cts-top route-top recover-top eco-top final-top signoff-top
 
 # lane tile
 synth-lane:
@@ -123,15 +123,22 @@ recover-top: route-top
 $(TOP_RESULTS)/5_4_recover.odb: $(TOP_RESULTS)/5_route.odb flow/rast_lane/recover.tcl flow/rast_lane/session.tcl
 	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/rast_lane/recover.tcl RUN_LOG_NAME_STEM=5_4_recover
 
-# The recovered database takes the place of the fill stage, which the platform leaves as a copy.
+# last repair by flavour swaps, with the tile's ECO script
+eco-top: recover-top
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_5_eco.odb
+
+$(TOP_RESULTS)/5_5_eco.odb: $(TOP_RESULTS)/5_4_recover.odb flow/rast_lane/eco.tcl flow/rast_lane/session.tcl
+	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/rast_lane/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+
+# The mended database takes the place of the fill stage, which the platform leaves as a copy.
 # The sign-off configuration reads a committed copy of the bump feed points that the grid hook writes.
-final-top: recover-top
+final-top: eco-top
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.odb
 	tail -n +2 signoff/rast_top.power.toml | cmp - $(TOP_WORK)/power_sources.toml
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_4_recover.odb
-	cp $(TOP_RESULTS)/5_4_recover.odb $(TOP_RESULTS)/6_1_fill.odb
-	cp $(TOP_RESULTS)/5_4_recover.sdc $(TOP_RESULTS)/6_1_fill.sdc
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_5_eco.odb
+	cp $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_5_eco.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	$(TOP) DONT_USE_CELLS='$(REPAIR_DONT_USE)' do-6_final.sdc do-6_report do-gds elapsed
 
 signoff-top:

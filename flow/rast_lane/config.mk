@@ -56,3 +56,4 @@ export RECOVER_SETUP_MARGIN = 5
 export RECOVER_HOLD_MARGIN = 8
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 3
+export ECO_BRANCH_REGISTERS = reset$$_DFF_P_ lane_enable$$_DFF_P_

@@ -56,13 +56,14 @@ proc driver_chain {iterm} {
 }
 
 # free-running branch
-# The reset and lane_enable registers sit behind the 14 delay buffers that latency balancing put on the
+# The reset and lane_enable registers (ECO_BRANCH_REGISTERS) sit behind the 14 delay buffers that latency balancing put on the
 # free-running branch, so they are clocked about 60 ps after the mean of the port registers, against a limit of
 # 50. The first eight buffers from the port take SLVT, which clocks both registers about 27 ps earlier at SS and
 # 7 ps earlier at FF. The earlier clock also mends the hold misses at lane_enable.
 set branch_swaps 8
 set branch {}
-foreach register {reset$_DFF_P_ lane_enable$_DFF_P_} {
+set branch_registers [expr {[info exists ::env(ECO_BRANCH_REGISTERS)] ? $::env(ECO_BRANCH_REGISTERS) : ""}]
+foreach register $branch_registers {
   set chain [driver_chain [[sta::sta_to_db_inst [get_cells $register]] findITerm CLK]]
   if {$branch eq ""} {
     set branch $chain
@@ -75,11 +76,11 @@ foreach register {reset$_DFF_P_ lane_enable$_DFF_P_} {
     set branch $shared
   }
 }
-if {[llength $branch] < $branch_swaps} {
+if {[llength $branch_registers] && [llength $branch] < $branch_swaps} {
   utl::error FLW 9202 "eco: the free-running branch has [llength $branch] shared buffers, fewer than $branch_swaps"
 }
 set clock_swaps 0
-foreach inst [lrange $branch 0 [expr {$branch_swaps - 1}]] {
+foreach inst [lrange $branch 0 [expr {min($branch_swaps, [llength $branch]) - 1}]] {
   set twin [faster_twin $inst L SL]
   if {$twin eq "NULL"} continue
   puts "eco: clock buffer [$inst getName] to [$twin getName]"
@@ -130,29 +131,49 @@ if {[sta::worst_slack_cmd max] < 0} {
   sta::delays_invalid
 }
 
-# Hold: a capture flop that misses takes RVT where its own setup slack allows. The hold times of its data and scan
-# pins move apart with the flavour, and this session reads a swapped flop's checks wrongly, so only a fresh
-# session can judge the result.
+# Hold: a capture flop that misses takes RVT where its own setup slack allows, or else the launching flop. The
+# hold times of its data and scan pins move apart with the flavour, and this session reads a swapped flop's checks
+# wrongly, so only a fresh session can judge the result.
 # Endpoints are read first, because a slack query frees the paths of the search.
-set cells {}
+set pairs {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
-  lappend cells [[get_property $path endpoint] instance]
+  set pair {}
+  foreach end {endpoint startpoint} {
+    if {![catch {get_property [get_property $path $end] instance} cell] && $cell ne ""} {
+      lappend pair $cell
+    }
+  }
+  lappend pairs $pair
 }
-set flops {}
-foreach cell [lsort -unique $cells] {
+proc slower_flop {cell setup_margin} {
   set inst [sta::sta_to_db_inst $cell]
-  if {$inst eq "NULL"} continue
+  if {$inst eq "NULL"} {
+    return {}
+  }
   set name [[$inst getMaster] getName]
-  if {![regexp {^S?DF} $name] || [lane_vt $name] ni {L SL}} continue
-  set twin [$db findMaster [regsub {_(L|SL)$} $name _R]]
+  if {![regexp {^S?DF} $name] || [lane_vt $name] ni {L SL}} {
+    return {}
+  }
+  set twin [[ord::get_db] findMaster [regsub {_(L|SL)$} $name _R]]
   set slack 1e6
   foreach pin [get_pins -of_objects $cell] {
     if {![get_property $pin is_clock]} {
       set slack [expr {min($slack, [get_property $pin slack_max])}]
     }
   }
-  if {$twin ne "NULL" && $slack > 20 + $setup_margin} {
-    dict set flops [$inst getName] [list $inst $twin $slack]
+  if {$twin eq "NULL" || $slack <= 20 + $setup_margin} {
+    return {}
+  }
+  return [list $inst $twin $slack]
+}
+set flops {}
+foreach pair [lsort -unique $pairs] {
+  foreach cell $pair {
+    set entry [slower_flop $cell $setup_margin]
+    if {[llength $entry]} {
+      dict set flops [[lindex $entry 0] getName] $entry
+      break
+    }
   }
 }
 dict for {name entry} $flops {
@@ -165,4 +186,4 @@ sta::delays_invalid
 if {[missed]} {
   utl::warn FLW 9201 "eco: misses remain after the flavour swaps"
 }
-finish $source "$swaps, [dict size $flops] capture flops to RVT" 5_5_eco_before.spef $corners
+finish $source "$swaps, [dict size $flops] flops to RVT" 5_5_eco_before.spef $corners

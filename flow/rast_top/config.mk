@@ -81,6 +81,8 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rast_top/post_global_route.tc
 # name none above M6 during that stage, and it crashed there. The pass after detailed routing stands in.
 export SKIP_ANTENNA_REPAIR = 1
 
-# leakage recovery, in ps
+# leakage recovery and last repair, in ps
 export RECOVER_SETUP_MARGIN = 5
 export RECOVER_HOLD_MARGIN = 8
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 3
