@@ -91,6 +91,16 @@ says otherwise.
      - 0 router markers after 5 passes
      - 6,106 (synthesis), 6,407 at global route
      - ``lane_full.rst``
+   * - lane-8
+     - a174f80 for the top's bench; tile RTL as lane-7
+     - lane-7 with a new last repair, GDS, views, sign-off
+     - +1.9 (sign-off, SS)
+     - 0
+     - +3.8 (sign-off, FF)
+     - as lane-7
+     - 0 (sign-off drc and routing pass)
+     - 6,362 (final cell area)
+     - ``lane_eco.rst``
    * - top-2
      - 1c56c9b; tile views of a lane placement and tree of the same RTL
      - global route (detailed route stopped at 30% of its first pass)

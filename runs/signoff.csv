@@ -10,10 +10,10 @@ rast_lane,core_area_um2,10582.2
 rast_lane,die_area_um2,11031.3
 rast_lane,excepted_endpoints,0
 rast_lane,exceptions,4
-rast_lane,hold_slack_ns,-0.001589
+rast_lane,hold_slack_ns,0.003791
 rast_lane,period_ns,1
-rast_lane,power_mw,15.4847
-rast_lane,setup_slack_ns,0.001789
+rast_lane,power_mw,15.4981
+rast_lane,setup_slack_ns,0.001922
 rast_lane,synth_cells,46916
 rast_lane,timed_endpoints,18070
 rast_lane,wire_length_um,190636
