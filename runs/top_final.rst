@@ -1,0 +1,121 @@
+================================
+Top with the routed tile: top-4
+================================
+
+Run top-4 took ``rast_top`` at a174f80 from synthesis through scan, placement, the clock tree and global routing
+in ``build/top`` on 8 threads, against the views of the routed lane-7 tile (105.03 um). Detailed routing was
+still running when this record was written. Setup is at SS with 5% OCV and 30 ps uncertainty, hold at FF. The
+top's figures rest on the tile's Liberty views and the typical-only SRAM model, and flat timing reads both
+netlists with the tile's routed parasitics.
+
+.. image:: top4_cts.png
+
+The picture is the top after the clock tree, cells coloured by unit. The centre column's logic crowds against
+the spine, and the empty rows above and below it are the same fence.
+
+Placed timing
+=============
+
+The previous top (top-3, same RTL as top-2) read -197.4 ps at placement through the merge's lane order, a
+chain of seven single steps from the step registers, and -220.1 ps in flat timing from the core reset
+synchronizer to the tiles. Two RTL changes at a174f80 answer them without changing a cycle (see the RTL freeze
+section of the specification). The placement stage also repairs setup now, after its load repair
+(``flow/rast_top/post_resize.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS
+     - method
+   * - top-3, detailed placement
+     - -197.4
+     - -84.7 ns
+     - top with tile Liberty
+   * - top-3, global placement, flat
+     - -220.1
+     -
+     - both netlists, routed tile parasitics
+   * - top-4, after load repair
+     - -138.4
+     -
+     - top with tile Liberty
+   * - top-4, after setup repair at placement
+     - +0.07
+     - 0
+     - top with tile Liberty
+   * - top-4, detailed placement
+     - -0.38
+     - -0.38 ps
+     - top with tile Liberty
+   * - top-4, detailed placement, flat
+     - -0.4
+     -
+     - ``checks/flat_timing.py``, routed lane-7 parasitics
+
+The merge loop reads +21.1 ps into its worst tile in flat timing (``u_lane7`` head flags to ``u_lane0``), and
++27.3 to +114.0 ps into the others.
+
+Clock tree and global route
+===========================
+
+The hold repair after the tree stopped at the stock cap of 20% of the instances (RSZ-0060 with 7,382 buffers
+and -0.038 ps left). The cap is now 35% for the top, and the rerun inserted 7,580 hold buffers. Most of them
+sit on the west register's inputs and the SRAMs' write pins, whose 50 ps hold takes five to seven buffers each.
+After the detailed placement that follows, setup read -105.0 ps into the SRAM write data: a select from
+``u_input.write_bank`` fans out to 512 bits through a chain of five buffers, and the SRAM's clock pin hangs on
+a leaf of 57 fF whose slew is 108 ps.
+
+::
+
+  u_input.write_bank$_SDFF_PN0_/QN          677.0
+  place18481/Y (BUFx6f, fanout 62)         1196.3
+  hold28436/Y (seventh hold buffer)        1732.7
+  u_sram.u_macro/wdata_in[20]              1736.0   required 1631.1   slack -105.0
+
+Global routing needed extra iterations and ended without overflow (1,086,864 um of wire). Its repair took
+setup from -173.3 ps to +9.1 ps against its 10 ps margin. After the incremental reroute the stage report read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack (ps)
+     - path
+   * - setup, SS
+     - -15.0
+     - ``u_lane6`` head flag to ``u_merge.choice_select[61]``
+   * - hold, FF
+     - -15.1
+     - ``u_merge.visit[3][2]`` to the scan input of ``u_merge.choice_select[51]``
+
+The hold miss is a scan path (direct QN to SI). Sign-off times it in shift mode only.
+
+Detailed routing
+================
+
+The first pass left 26,617 markers after 48 minutes (19.5 GB), most of them on M2 (eolKeepOut 5,847, shorts
+2,618). The second pass came down to about 17,800 at 80% of its area. The standard cells of the centre column
+pack up to 74% of its area in the 10 um bands beside the spine and under 3% at its ends:
+
+::
+
+  y  90-100 um:  177.0 um2 of 318.0, 55.7%
+  y 100-110 um:  233.7 um2 of 318.0, 73.5%
+  y 110-120 um:  225.1 um2 of 318.0, 70.8%
+  y 120-130 um:  175.2 um2 of 318.0, 55.1%
+  y 170-180 um:    9.1 um2 of 318.0,  2.8%
+
+The merge talks to every tile's head pins, which face the centre column, and the fence of the centre column
+leaves out the spine rows, so its cells crowd against both sides of the spine. Pin access on M2 there is the
+likely cause of the slow convergence. A fence that takes in the spine rows beside the centre column, and a
+lower placement density inside it, are the next floorplan changes to judge at placement.
+
+Not done
+========
+
+- Detailed routing had not converged; leakage recovery, the last repair, GDS and the top's sign-off wait for it.
+- Flat timing, scan shift and the Vt mix on the routed top.
+- The top's tree was balanced to the lane-7 views. The lane-8 views clock the tile 26 ps earlier at SS, which
+  the top will see at its next stage.
