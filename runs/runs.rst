@@ -113,12 +113,12 @@ says otherwise.
      - ``top_route.rst``
    * - top-4
      - a174f80; routed lane-7 tile views
-     - detailed routing, second pass
+     - detailed routing, stopped in its third pass
      - -0.38 (placement), -0.4 (placement, flat); -15.0 (global route)
      - -0.00038; -0.028
      - +14.9 (tree); -15.1 (global route, a scan path)
      - 0 at global route
-     - 26,617 markers after the first pass
+     - 26,617 markers after the first pass, 15,050 after the second
      - 95,534 with macros (global route)
      - ``top_final.rst``
 

@@ -4,9 +4,9 @@ Top with the routed tile: top-4
 
 Run top-4 took ``rast_top`` at a174f80 from synthesis through scan, placement, the clock tree and global routing
 in ``build/top`` on 8 threads, against the views of the routed lane-7 tile (105.03 um). Detailed routing was
-still running when this record was written. Setup is at SS with 5% OCV and 30 ps uncertainty, hold at FF. The
-top's figures rest on the tile's Liberty views and the typical-only SRAM model, and flat timing reads both
-netlists with the tile's routed parasitics.
+stopped in its third pass, with markers falling by less than half a pass. Setup is at SS with 5% OCV and 30 ps
+uncertainty, hold at FF. The top's figures rest on the tile's Liberty views and the typical-only SRAM model,
+and flat timing reads both netlists with the tile's routed parasitics.
 
 .. image:: top4_cts.png
 
@@ -96,7 +96,29 @@ Detailed routing
 ================
 
 The first pass left 26,617 markers after 48 minutes (19.5 GB), most of them on M2 (eolKeepOut 5,847, shorts
-2,618). The second pass came down to about 17,800 at 80% of its area. The standard cells of the centre column
+2,618). The second pass left 15,050 after 59 minutes, a clean-clone CI run sharing the machine for part of it,
+and the third stood at 15,200 at 30% of its area when the run was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers
+     - M2 eolKeepOut
+     - M2 shorts
+     - minutes
+   * - 1
+     - 26,617
+     - 5,847
+     - 2,618
+     - 48
+   * - 2
+     - 15,050
+     - 2,862
+     - 1,328
+     - 59
+
+The standard cells of the centre column
 pack up to 74% of its area in the 10 um bands beside the spine and under 3% at its ends:
 
 ::
@@ -115,7 +137,8 @@ lower placement density inside it, are the next floorplan changes to judge at pl
 Not done
 ========
 
-- Detailed routing had not converged; leakage recovery, the last repair, GDS and the top's sign-off wait for it.
+- Detailed routing did not converge. Leakage recovery, the last repair, GDS and the top's sign-off wait for a
+  routed top.
 - Flat timing, scan shift and the Vt mix on the routed top.
 - The top's tree was balanced to the lane-7 views. The lane-8 views clock the tile 26 ps earlier at SS, which
   the top will see at its next stage.

@@ -17,8 +17,9 @@ where the merge pins are.
 bench meets the throughput and latency targets. The lane tile is routed to GDS with its views, and its whole
 sign-off run (lane-8) passes every check but `rtl`, whose cause is found: a memory bit that synthesis drops
 shifts the names of 66 flops. The top (top-4) is placed within the setup target, its clock tree is built and it
-is globally routed without overflow, against views of the lane-7 tile, with detailed routing under way. It has
-no GDS and no sign-off run yet.
+is globally routed without overflow, against views of the lane-7 tile. Its detailed routing was stopped with
+15,050 markers after two passes, most of them pin access on M2 where the centre column's cells crowd beside
+the spine. It has no GDS and no sign-off run yet.
 
 RTL freeze was declared at commit 1c56c9b: the tile is 105.03 um square and the top die 533.952 um by
 222.480 um. Two top-level changes followed at a174f80 for placed timing, each with its report (see the RTL
@@ -72,8 +73,9 @@ Open (each miss also stands in `signoff/pending`):
 - The tile's `rtl` check. The unpacked array `s2_edge_sum` in `rast_setup` stays a memory in synthesis, which
   drops its constant bit 24 and names the flops of bits 25 to 46 one bit low. Under the shifted pairing every
   next state is equal. The mend is a packed declaration and a new synthesis and layout of the tile.
-- The top: detailed routing, leakage recovery, the last repair, GDS and the whole sign-off run; then flat timing
-  on routed databases, scan shift through the top's routed chains and its Vt mix (`runs/top_final.rst`).
+- The top: detailed routing, which needs the centre column's cells spread first, then leakage recovery, the last
+  repair, GDS and the whole sign-off run, flat timing on routed databases, scan shift through the top's routed
+  chains and its Vt mix (`runs/top_final.rst`).
 - The tile's cell count is 80% above the plan. The specification states the synthesized figure.
 - The locked sign-off files give a planned size of 52,000 cells for the tile and 36,000 for the top, twice the
   requirement's 26,000 and 18,000. The project's own figures above are held to the requirement's numbers.
