@@ -258,8 +258,11 @@ def write_macros(result, path, tile_master, sram_master):
     boxes = []
     areas = {"centre": (result["centre"][0] + halo, result["centre"][1] - halo),
              "east": (result["east"][0] + halo, core[2])}
+    # The merge meets every tile's head pins where the centre column crosses the spine, so its fence takes in
+    # the spine rows there. Left out, they made its cells pack to 74% on both sides of the spine.
+    spans = {"centre": [(core[1], core[3])], "east": [(core[1], spine[0]), (spine[1], core[3])]}
     for name, (low, high) in areas.items():
-        for y0, y1 in ((core[1], spine[0]), (spine[1], core[3])):
+        for y0, y1 in spans[name]:
             boxes.append(f"{{{name} {low} {y0} {high} {y1}}}")
     fence_text = " ".join(boxes)
     rule_text = " ".join(f"{{{prefix} {name}}}" for prefix, name in FENCES)

@@ -130,9 +130,51 @@ pack up to 74% of its area in the 10 um bands beside the spine and under 3% at i
   y 170-180 um:    9.1 um2 of 318.0,  2.8%
 
 The merge talks to every tile's head pins, which face the centre column, and the fence of the centre column
-leaves out the spine rows, so its cells crowd against both sides of the spine. Pin access on M2 there is the
-likely cause of the slow convergence. A fence that takes in the spine rows beside the centre column, and a
-lower placement density inside it, are the next floorplan changes to judge at placement.
+left out the spine rows, so its cells crowded against both sides of the spine. Pin access on M2 there is the
+likely cause of the slow convergence.
+
+Spreading the centre column
+===========================
+
+Two changes were judged at placement in ``build/top_fp``, from a synthesis of the same RTL against the lane-8
+views: the centre fence now takes in the spine rows (``flow/top_floorplan.py``), and the top's placement
+density is 0.45 in place of 0.60. The density columns give the standard-cell area in 10 um bands of the
+centre column after detailed placement, against the band's area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band (um)
+     - top-4, density 0.60
+     - spine rows in the fence, 0.60
+     - spine rows in the fence, 0.45
+   * - 60 to 70
+     - 9.5%
+     - 10.4%
+     - 28.8%
+   * - 100 to 110
+     - 61.3%
+     - 52.7%
+     - 40.0%
+   * - 110 to 120
+     - 64.9%
+     - 59.3%
+     - 45.9%
+   * - 130 to 140
+     - 51.0%
+     - 54.5%
+     - 40.3%
+   * - 170 to 180
+     - 2.4%
+     - 3.9%
+     - 23.5%
+   * - placed setup WNS
+     - -0.38 ps
+     - -33.4 ps
+     - -25.3 ps (TNS -2.97 ns)
+
+Both changes are in the configuration for the next top run. Their effect on detailed routing is not yet
+measured.
 
 Not done
 ========

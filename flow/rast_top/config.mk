@@ -53,7 +53,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.60
+# The merge's cells gather where the centre column crosses the spine. At 0.60 they packed to 65% there after
+# placement and 74% after repair, too dense for pin access on M2.
+export PLACE_DENSITY = 0.45
 # Routability inflation made the global placer diverge inside the narrow east fence.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rast_top/post_global_place.tcl
