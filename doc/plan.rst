@@ -921,6 +921,11 @@ The planned top logic (18,000 cells, about 2,520 um²) has about 26,800 um² of 
 SRAMs. The densest region is the east one, whose 2,396 um² hold the 1,300 flops of the five-beat FIFO (about
 470 um²) and their multiplexers, about 30% full.
 
+The merge, the station, the counters and the core reset synchronizer are fenced into the centre column, and the
+output FIFO into the east region. The centre fence takes in the spine rows where it crosses the spine, because
+the merge meets every tile's head pins there. Its cells gather at that crossing, so the top is placed at a
+density of 0.45, which kept them under 46% of any 10 um band of the column (run record of top-4).
+
 Power
 =====
 

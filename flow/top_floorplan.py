@@ -304,7 +304,7 @@ foreach slot {{{srams}}} {{
 # region fences
 # Registers join the fence of their unit by name. Logic cells then join the fence that all their fenced
 # loads share, so that each unit's logic stays with its registers. Glue logic that feeds several units
-# joins no fence and may use the spine rows, which the fences leave out.
+# joins no fence and may use the spine rows outside the centre column.
 set block [ord::get_db_block]
 foreach box {{{fence_text}}} {{
   lassign $box name x0 y0 x1 y1
