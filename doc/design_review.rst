@@ -44,8 +44,9 @@ Bench runs are named by their ``test=`` argument. Flow runs are named by their r
      - The quad queue is a circular buffer, so a pop moves only the read pointer and the occupancy. The pop
        count is one-hot and arrives by 700 ps, the loop is split 150, 550 and 300 ps, and its cells may be
        SLVT on both levels.
-     - ``runs/lane_place.rst``, ``runs/top_place.rst``, ``runs/top_route.rst`` (placed loop at SS with its
-       cells at SLVT, -8.4 ps timed flat across the tile boundary in top-2)
+     - ``runs/lane_place.rst``, ``runs/top_place.rst``, ``runs/top_route.rst``, ``runs/top_final.rst`` (placed
+       loop at SS with its cells at SLVT, timed flat across the tile boundary: -8.4 ps in top-2, +21.1 ps in
+       top-4 with the routed tile)
    * - DR-4
      - serious
      - With scissor x minimum 5, the triangle (3, 0) (9, 0) (3, 6) covered pixel (4, 0), because the scissor
@@ -121,8 +122,8 @@ Bench runs are named by their ``test=`` argument. Flow runs are named by their r
      - Credits are registered where they arrive, with one more register in the centre column for lanes 4
        to 7. The single-lane rate is stated as 0.5 primitives per clock on lanes 0 to 3 and 0.4 on lanes 4
        to 7.
-     - ``runs/top_place.rst``, ``runs/top_flat_timing.rst`` (placed dispatch at SS), ``test=masks`` (one
-       lane enabled)
+     - ``runs/top_place.rst``, ``runs/top_final.rst`` (placed top at SS, flat -0.4 ps in top-4),
+       ``test=masks`` (one lane enabled)
    * - DR-15
      - serious
      - The plan bounded vertex differences below 8 pixels. Vertices at x = 1.50390625 and x = 10.49609375
