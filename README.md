@@ -73,9 +73,11 @@ Open (each miss also stands in `signoff/pending`):
 - The tile's `rtl` check. The unpacked array `s2_edge_sum` in `rast_setup` stays a memory in synthesis, which
   drops its constant bit 24 and names the flops of bits 25 to 46 one bit low. Under the shifted pairing every
   next state is equal. The mend is a packed declaration and a new synthesis and layout of the tile.
-- The top: detailed routing, which needs the centre column's cells spread first, then leakage recovery, the last
-  repair, GDS and the whole sign-off run, flat timing on routed databases, scan shift through the top's routed
-  chains and its Vt mix (`runs/top_final.rst`).
+- The top: detailed routing, then leakage recovery, the last repair, GDS and the whole sign-off run, flat timing
+  on routed databases, scan shift through the top's routed chains and its Vt mix (`runs/top_final.rst`). The
+  configuration now spreads the centre column (its fence takes in the spine rows, placement density 0.45). A
+  placement with these settings packed the column's densest band to 45.9% against 64.9% and read -25.3 ps of
+  setup. It has not been routed.
 - The tile's cell count is 80% above the plan. The specification states the synthesized figure.
 - The locked sign-off files give a planned size of 52,000 cells for the tile and 36,000 for the top, twice the
   requirement's 26,000 and 18,000. The project's own figures above are held to the requirement's numbers.
