@@ -173,8 +173,9 @@ centre column after detailed placement, against the band's area.
      - -33.4 ps
      - -25.3 ps (TNS -2.97 ns)
 
-Both changes are in the configuration for the next top run. Their effect on detailed routing is not yet
-measured.
+After the clock tree the spread placement read +2.2 ps of setup and +14.9 ps of hold, with 8,734 hold
+buffers, where top-4 had read -105.0 ps into the SRAM write data. Both changes are in the configuration for
+the next top run. Their effect on detailed routing is not yet measured.
 
 Not done
 ========
