@@ -808,8 +808,9 @@ section come from the earlier trial tile and show how the generator divides the 
 a reason from a report, a review or a failing test.
 
 Two top-level changes followed the freeze, both for placed timing of run top-3, whose report showed -197 ps
-through the merge's lane order and -220 ps in flat timing from the core reset synchronizer to the tiles.
-Neither changes a port, a register's function or a cycle count.
+through the merge's lane order and -220 ps in flat timing from the core reset synchronizer to the tiles. A
+third, in the tile, follows the sign-off report of run lane-7, whose register check paired 117 registers with
+the wrong RTL bits. None of them changes a port, a register's function or a cycle count.
 
 .. list-table::
    :header-rows: 1
@@ -825,6 +826,11 @@ Neither changes a port, a register's function or a cycle count.
      - the stretch condition registered from the history's next values
      - the synchronized reset left four gates after its flops ahead of a fanout of about 1,000 registers
        and eight tiles (top-3 flat timing at global placement, -220 ps)
+   * - ``rast_setup``
+     - the stage-2 edge row sums ``s2_edge_sum`` declared as a packed array, in place of an unpacked one
+     - synthesis kept the unpacked array as a memory and dropped its constant bit 24, so that the flops of
+       bits 25 to 46 carried names one bit low; the sign-off register check of run lane-7 then paired 66 flops,
+       and 51 that follow from them, with the wrong RTL bits (117 of 4,521 registers)
 
 Top outline
 -----------

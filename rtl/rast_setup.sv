@@ -376,7 +376,7 @@ module rast_setup #(
   logic signed [12:0]        s2_edge_y [3];
   logic [15:0]               s2_edge_x3 [3];
   logic [15:0]               s2_edge_y3 [3];
-  logic [1:0][23:0]          s2_edge_sum [3];
+  logic [2:0][1:0][23:0]     s2_edge_sum;
   logic [2:0][23:0]          s2_area_sum;
   logic [1:0][48:0]          s2_depth_sum;
   logic [31:0]               s2_plane_a;
