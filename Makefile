@@ -16,8 +16,10 @@ LANE_UTILIZATION = $(shell sed -n 's/^export FLOORPLAN_UTILIZATION = //p' flow/r
 
 TOP_WORK = $(CURDIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/rast_top/base
+# The top runs on twelve threads, most of them for detailed routing, while the tile's work beside it is serial.
+TOP_CORES = 12
 TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rast_top/config.mk \
-	WORK_HOME=$(TOP_WORK) PROJECT_DIR=$(CURDIR) NUM_CORES=$(NUM_CORES)
+	WORK_HOME=$(TOP_WORK) PROJECT_DIR=$(CURDIR) NUM_CORES=$(TOP_CORES)
 
 .PHONY: ci synth-lane floorplan-lane place-lane cts-lane route-lane recover-lane eco-lane final-lane views-lane \
 	signoff-lane \

@@ -928,9 +928,12 @@ SRAMs. The densest region is the east one, whose 2,396 um² hold the 1,300 flops
 470 um²) and their multiplexers, about 30% full.
 
 The merge, the station, the counters and the core reset synchronizer are fenced into the centre column, and the
-output FIFO into the east region. The centre fence takes in the spine rows where it crosses the spine, because
-the merge meets every tile's head pins there. Its cells gather at that crossing, so the top is placed at a
-density of 0.45, which kept them under 46% of any 10 um band of the column (run record of top-4).
+output FIFO into the east region. The fences leave out the spine rows, which carry the buses from the west and
+the west tiles' heads into the centre column, and the top is placed at a density of 0.60. The merge's cells then
+gather beside the spine, where the column's densest 10 um bands reach 65% after placement and 74% after repair,
+and the routed top keeps thousands of routing markers there (run records of top-4 and top-5). Taking the spine
+rows into the centre fence at a density of 0.45 spread the cells, but the spine's wires then overflowed where
+they meet the column. The crossing needs more room than the column's 34 um give it; that is open.
 
 Power
 =====

@@ -258,11 +258,11 @@ def write_macros(result, path, tile_master, sram_master):
     boxes = []
     areas = {"centre": (result["centre"][0] + halo, result["centre"][1] - halo),
              "east": (result["east"][0] + halo, core[2])}
-    # The merge meets every tile's head pins where the centre column crosses the spine, so its fence takes in
-    # the spine rows there. Left out, they made its cells pack to 74% on both sides of the spine.
-    spans = {"centre": [(core[1], core[3])], "east": [(core[1], spine[0]), (spine[1], core[3])]}
+    # The fences leave out the spine rows, which carry the buses from the west and the heads of the west tiles
+    # into the centre column. With the spine rows in the centre fence (run top-5), global routing overflowed
+    # where the spine meets the column and took 25 extra passes to clear it.
     for name, (low, high) in areas.items():
-        for y0, y1 in spans[name]:
+        for y0, y1 in ((core[1], spine[0]), (spine[1], core[3])):
             boxes.append(f"{{{name} {low} {y0} {high} {y1}}}")
     fence_text = " ".join(boxes)
     rule_text = " ".join(f"{{{prefix} {name}}}" for prefix, name in FENCES)
@@ -304,7 +304,7 @@ foreach slot {{{srams}}} {{
 # region fences
 # Registers join the fence of their unit by name. Logic cells then join the fence that all their fenced
 # loads share, so that each unit's logic stays with its registers. Glue logic that feeds several units
-# joins no fence and may use the spine rows outside the centre column.
+# joins no fence and may use the spine rows, which the fences leave out.
 set block [ord::get_db_block]
 foreach box {{{fence_text}}} {{
   lassign $box name x0 y0 x1 y1

@@ -1,5 +1,7 @@
 include = ["signoff/rast_top.limits.toml", "signoff/rast_top.power.toml"]
 design = "designs/rast_top.json"
+# The top is read flat with eight tiles; its tools get three times their usual time.
+patience = 3
 
 [[mode]]
 name = "func"

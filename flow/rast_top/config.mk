@@ -53,9 +53,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-# The merge's cells gather where the centre column crosses the spine. At 0.60 they packed to 65% there after
-# placement and 74% after repair, too dense for pin access on M2.
-export PLACE_DENSITY = 0.45
+# The merge's cells gather where the centre column crosses the spine: at 0.60 they packed to 65% there after
+# placement and 74% after repair (run top-4), and detailed routing left thousands of markers. A density of 0.45
+# with the spine rows in the centre fence (run top-5) spread them, but global routing then needed 25 extra
+# passes at the crossing, setup read -110.9 ps after its repair, and the router stopped on the clock root
+# (GRT-0183). The routed top is top-4, so its setting stands.
+export PLACE_DENSITY = 0.60
 # Routability inflation made the global placer diverge inside the narrow east fence.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rast_top/post_global_place.tcl
@@ -79,6 +82,10 @@ export REPAIR_BUFFER_PERCENT = 35
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rast_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rast_top/post_global_route.tcl
+# Detailed routing stops after two passes, so that the top reaches GDS and sign-off in bounded time; markers
+# left then stand in the routing report and in sign-off's drc. Each pass took 48 to 59 minutes on eight threads
+# in run top-4.
+export DETAILED_ROUTE_END_ITERATION = 2
 # The antenna pass after global routing builds wires from the guides with the router's default vias, which
 # name none above M6 during that stage, and it crashed there. The pass after detailed routing stands in.
 export SKIP_ANTENNA_REPAIR = 1
