@@ -101,6 +101,16 @@ says otherwise.
      - 0 (sign-off drc and routing pass)
      - 6,362 (final cell area)
      - ``lane_eco.rst``
+   * - lane-9
+     - e835ae0 (packed ``s2_edge_sum``)
+     - GDS, views, sign-off
+     - +5.3 (sign-off, SS)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0 (global route)
+     - 0 (sign-off drc and routing pass); SIGNOFF PASS
+     - 5,802 (synthesized)
+     - ``lane9.rst``
    * - top-2
      - 1c56c9b; tile views of a lane placement and tree of the same RTL
      - global route (detailed route stopped at 30% of its first pass)
@@ -120,6 +130,26 @@ says otherwise.
      - 0 at global route
      - 26,617 markers after the first pass, 15,050 after the second
      - 95,534 with macros (global route)
+     - ``top_final.rst``
+   * - top-5
+     - a174f80 top, lane-8 views; spine rows in the centre fence, density 0.45
+     - global route; its incremental route stopped (GRT-0183)
+     - -133.0 (placement), -145.5 (tree), -110.9 (global route)
+     - -0.25; -1.30; -1.82
+     - +14.7 (tree); +15.0 (global route, 4,706 hold buffers)
+     - 0 after 25 extra passes
+     - not run
+     - not read
+     - ``top_final.rst``
+   * - top-6
+     - as top-5, with the west port registers fenced west (not kept)
+     - clock tree
+     - -2.4 (placement), +5.1 (tree)
+     - -0.0024; 0
+     - -295.7 (tree, SRAM write data)
+     - not read
+     - not run
+     - not read
      - ``top_final.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.

@@ -5,15 +5,15 @@ rast_lane,bench_quads_per_clock,4
 rast_lane,bench_single_lane_prims_per_clock,0.502
 rast_lane,bench_window_end_ns,870
 rast_lane,bench_window_start_ns,370
-rast_lane,cell_area_um2,6362.09
+rast_lane,cell_area_um2,6396.86
 rast_lane,core_area_um2,10582.2
 rast_lane,die_area_um2,11031.3
 rast_lane,excepted_endpoints,0
 rast_lane,exceptions,4
-rast_lane,hold_slack_ns,0.003791
+rast_lane,hold_slack_ns,0.003682
 rast_lane,period_ns,1
-rast_lane,power_mw,15.4981
-rast_lane,setup_slack_ns,0.001922
-rast_lane,synth_cells,46916
+rast_lane,power_mw,15.5075
+rast_lane,setup_slack_ns,0.00528
+rast_lane,synth_cells,47118
 rast_lane,timed_endpoints,18070
-rast_lane,wire_length_um,190636
+rast_lane,wire_length_um,189634

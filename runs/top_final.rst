@@ -174,8 +174,51 @@ centre column after detailed placement, against the band's area.
      - -25.3 ps (TNS -2.97 ns)
 
 After the clock tree the spread placement read +2.2 ps of setup and +14.9 ps of hold, with 8,734 hold
-buffers, where top-4 had read -105.0 ps into the SRAM write data. Both changes are in the configuration for
-the next top run. Their effect on detailed routing is not yet measured.
+buffers, where top-4 had read -105.0 ps into the SRAM write data.
+
+Run top-5: the spread column through global routing
+===================================================
+
+Run top-5 took the same synthesis (lane-8 views) with both changes (commit 448a9dd) through a second placement,
+the clock tree and global routing in ``build/top5``, on 8 threads. The placement was redone because a comment
+in the generator's output had changed; it read -133.0 ps after the placement repair, where the first had read
+-25.3 ps.
+
+- Clock tree: setup -145.5 ps on ``prim_ready`` after repair, hold +14.7 ps with 6,931 hold buffers. The ready
+  output is ``ready_q & rst_n`` in the input unit. Its registers ``ready_q`` and ``west_valid`` were placed at
+  x = 270 um in the centre column, so the path ran from the core reset synchronizer (276.6, 14.6) to the gate
+  at (268.1, 111.0) and then 268 um west to the port, with a 427 ps slew at the pin.
+- Global routing: 25 extra passes, all of their overflow where the spine meets the centre column (x 265.6 to
+  267.9 um, y 100 to 120 um), then none. 1,203,366 um of wire, 11% more than top-4.
+- Its repair took setup from -230.2 to -110.9 ps (41 endpoints, TNS -1.82 ns), worst on the east output
+  ``quad_valid[2]``. Hold read -74 ps at the west input register; the hold repair inserted 4,706 buffers over
+  6,853 s and reached +15.0 ps.
+- The incremental route after the repair then stopped: ``GRT-0183: Net clk_regs: heap underflow during 3D maze
+  routing``, 2 h 35 min into the stage, with nothing written. clk_regs is the register tree's root net, which
+  carries the tree's non-default rule.
+
+The spread settings are withdrawn: the configuration is back at top-4's (fences without the spine rows,
+density 0.60), and top-4's global-route database is the one taken to GDS.
+
+Run top-6: the west port registers fenced west
+==============================================
+
+Run top-6 (``build/top6``, a copy of top-5's synthesis, 8 threads) added a third fence to top-5's settings: the
+registers ``u_input.ready_q`` and ``u_input.west_valid`` (199 instances with the logic that only they load) in
+the logic channel between the two SRAM columns, x 10.520 to 36.304 um over the full core height. The change was
+made in ``flow/top_floorplan.py`` (a ``west`` entry in ``FENCES`` and in the fence boxes) and is not kept in the
+repository.
+
+- Placement: -2.4 ps after the placement repair (top-5: -133.0 ps).
+- Clock tree: setup +5.1 ps after repair, with the ready output met; hold -295.7 ps into the SRAM write data.
+  The hold repair stopped after 418 buffers (RSZ-0064).
+- The post-tree hook hangs each SRAM clock pin on the net of the nearest register's clock pin. In top-6 three
+  SRAMs (six clock pins) landed on inner nets of the tree (``clknet_5_10_0_clk_regs``, ``clknet_5_1_0_clk_regs``),
+  where a few registers are clocked directly, up to 34 um away. The worst hold endpoint is the write data of
+  bank 0, word 0, one of the three; its clock path was not read. The hook should take leaf nets only, or give
+  the SRAMs leaf buffers of their own; that is open.
+
+Not routed. The fence answers the ready output's path; it waits for a floorplan that also routes.
 
 Not done
 ========

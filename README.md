@@ -14,16 +14,16 @@ where the bus pins are, setup and the block test across the middle, and the quad
 where the merge pins are.
 
 **The design is not signed off.** The specification, the model, the RTL and the bench are complete, and the
-bench meets the throughput and latency targets. The lane tile is routed to GDS with its views, and its whole
-sign-off run (lane-8) passes every check but `rtl`, whose cause is found: a memory bit that synthesis drops
-shifts the names of 66 flops. The top (top-4) is placed within the setup target, its clock tree is built and it
-is globally routed without overflow, against views of the lane-7 tile. Its detailed routing was stopped with
-15,050 markers after two passes, most of them pin access on M2 where the centre column's cells crowd beside
-the spine. It has no GDS and no sign-off run yet.
+bench meets the throughput and latency targets. The lane tile is signed off: its whole sign-off run on lane-9
+(commit e835ae0) reads SIGNOFF PASS, with +5.3 ps of setup at SS and +3.7 ps of hold at FF. The top (top-4)
+is placed within the setup target and globally routed without overflow; its detailed routing left 15,050 markers after two passes, most of them pin access on
+M2 where the centre column's cells crowd beside the spine. A spread centre column (run top-5) overflowed where
+the spine meets the column instead, and is withdrawn. The top has no GDS and no sign-off run yet.
 
 RTL freeze was declared at commit 1c56c9b: the tile is 105.03 um square and the top die 533.952 um by
-222.480 um. Two top-level changes followed at a174f80 for placed timing, each with its report (see the RTL
-freeze section of the specification). Neither changes a port, a register's function or a cycle count.
+222.480 um. Two top-level changes followed at a174f80 for placed timing, and one in the tile at e835ae0 for the
+register check, each with its report (see the RTL freeze section of the specification). None of them changes a
+port, a register's function or a cycle count.
 
 ## Targets and results
 
@@ -38,18 +38,18 @@ on tile views and the typical-only SRAM model and are estimates until the top is
 | single enabled lane | about 0.4 to 0.5 primitives per clock | 0.502 | bench `test=masks`, a174f80 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | a174f80 (`build/s3_mutants`) |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | a174f80 (`build/s3_mutants`) |
-| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +1.9 ps (sign-off); top -15.0 ps at global route after repair | lane-8; top-4 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -15.0 ps at global route after repair | lane-9; top-4 |
 | placed slack, both levels | at least -50 ps | tile -14.5 ps; top -0.4 ps, in flat timing with the routed tile -0.4 ps and the merge loop +21.1 ps | lane-7; top-4 |
-| hold at FF | at least 0 | tile +3.8 ps (sign-off); top -15.1 ps at global route, on a scan path | lane-8; top-4 |
+| hold at FF | at least 0 | tile +3.7 ps (sign-off); top -15.1 ps at global route, on a scan path | lane-9; top-4 |
 | tile starting utilization | 58% | 57.7% | lane-7 floorplan |
-| tile size | 26,000 cells planned | 46,916 cells, 6,362 um² final cell area, 105.03 um square | lane-8 |
+| tile size | 26,000 cells planned | 47,118 cells, 6,396.9 um² final cell area, 105.03 um square | lane-9 |
 | top size | 18,000 cells planned | 21,437 synthesized standard cells | top-4 |
 | top outline | west-east width 2.4 times the height | 533.952 x 222.480 um (2.400) | top-4 floorplan |
 | plain channels between tiles | at most 10 um | 9.96 to 9.98 um | top-4 floorplan |
-| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 82.6% RVT, 14.8% LVT, 2.6% SLVT; top not recovered | lane-8 |
-| leakage recovery | a summary before and after, with timing | tile 0.708 to 0.274 mW at SS, setup +2.4 to +1.7 ps | lane-8 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile passed sign-off's ir check; top not measured | lane-8 |
-| routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M1 to M5; top routed globally on M2 to M7 | lane-8; top-4 |
+| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top not recovered | lane-9 (`make check-vt-lane`) |
+| leakage recovery | a summary before and after, with timing | tile 0.272 to 0.216 mW at SS, setup +8.6 to +5.3 ps | lane-9 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (sign-off); top not measured | lane-9 |
+| routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M2 to M5; top routed globally on M2 to M7 | lane-9; top-4 |
 
 ## Closed and open
 
@@ -60,9 +60,9 @@ Closed:
 - RTL of every unit at full size, and a self-checking bench of eleven runs that passes, with a four-state
   simulation of the top and a bench of two engines on one ring. Mutants and coverage pass their bars.
 - RTL freeze, with the outlines above.
-- The tile routed to GDS with leakage recovery, a last repair stage and hand-off views (LEF, slow, fast and
-  typical Liberty, netlist, SPEF, SDC, GDS) built by `make`. Its sign-off is open only on `rtl`
-  (`runs/lane_eco.rst`).
+- The tile, signed off: routed to GDS with leakage recovery, a last repair stage and hand-off views (LEF, slow,
+  fast and typical Liberty, netlist, SPEF, SDC, GDS) built by `make`, and SIGNOFF PASS on lane-9
+  (`runs/lane9.rst`). Scan shift passed through both of its routed chains.
 - Placed timing of both levels within 50 ps, the merge loop included (`runs/top_final.rst`).
 - The top's global route without overflow.
 - The project's own checks (`checks/`): scan shift, flat timing, Vt mix and leakage, floorplan figures; each
@@ -70,14 +70,15 @@ Closed:
 - CI (`.ci/run`, which calls `make ci`).
 
 Open (each miss also stands in `signoff/pending`):
-- The tile's `rtl` check. The unpacked array `s2_edge_sum` in `rast_setup` stays a memory in synthesis, which
-  drops its constant bit 24 and names the flops of bits 25 to 46 one bit low. Under the shifted pairing every
-  next state is equal. The mend is a packed declaration and a new synthesis and layout of the tile.
 - The top: detailed routing, then leakage recovery, the last repair, GDS and the whole sign-off run, flat timing
   on routed databases, scan shift through the top's routed chains and its Vt mix (`runs/top_final.rst`). The
-  configuration now spreads the centre column (its fence takes in the spine rows, placement density 0.45). A
-  placement with these settings packed the column's densest band to 45.9% against 64.9% and read -25.3 ps of
-  setup. It has not been routed.
+  crossing of the spine and the centre column is the obstacle: packed at top-4's settings, its cells leave
+  detailed routing thousands of markers; spread into the spine rows (top-5), the spine's wires overflow there,
+  setup read -110.9 ps after the global-route repair, and the router then stopped on the clock root (GRT-0183).
+- The top's ready output: left free, the input unit's `ready_q` and `west_valid` registers are placed in the
+  centre column, and the ready output crosses the die twice (top-5, -145.5 ps after the tree). Fenced into the
+  west channel (top-6, not kept) the path met, but that run's SRAM clock hookup broke hold.
+- The post-tree hook can hang an SRAM clock pin on an inner net of the register tree (top-6).
 - The tile's cell count is 80% above the plan. The specification states the synthesized figure.
 - The locked sign-off files give a planned size of 52,000 cells for the tile and 36,000 for the top, twice the
   requirement's 26,000 and 18,000. The project's own figures above are held to the requirement's numbers.
