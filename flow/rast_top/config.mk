@@ -82,9 +82,9 @@ export REPAIR_BUFFER_PERCENT = 35
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rast_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rast_top/post_global_route.tcl
-# Detailed routing stops after two passes, so that the top reaches GDS and sign-off in bounded time; markers
-# left then stand in the routing report and in sign-off's drc. Each pass took 48 to 59 minutes on eight threads
-# in run top-4.
+# Detailed routing stops after its third pass (iterations 0 to 2), so that the top reaches GDS and sign-off in
+# bounded time; markers left then stand in the routing report and in sign-off's drc. The first two passes took
+# 43 and 46 minutes on twelve threads in run top-4 and left 26,617 and 15,050 markers.
 export DETAILED_ROUTE_END_ITERATION = 2
 # The antenna pass after global routing builds wires from the guides with the router's default vias, which
 # name none above M6 during that stage, and it crashed there. The pass after detailed routing stands in.
