@@ -931,9 +931,9 @@ The merge, the station, the counters and the core reset synchronizer are fenced 
 output FIFO into the east region. The fences leave out the spine rows, which carry the buses from the west and
 the west tiles' heads into the centre column, and the top is placed at a density of 0.60. The merge's cells then
 gather beside the spine, where the column's densest 10 um bands reach 65% after placement and 74% after repair,
-and the routed top keeps thousands of routing markers there (run records of top-4 and top-5). Taking the spine
-rows into the centre fence at a density of 0.45 spread the cells, but the spine's wires then overflowed where
-they meet the column. The crossing needs more room than the column's 34 um give it; that is open.
+and detailed routing of run top-4 left 15,050 markers after two passes. Taking the spine rows into the centre
+fence at a density of 0.45 (run top-5) spread the cells, but the spine's wires then overflowed in global routing
+where they meet the column. A floorplan that routes at this crossing is open.
 
 Power
 =====
