@@ -123,9 +123,10 @@ if {![missed]} {
   finish $source $swaps 5_5_eco_before.spef $corners
 }
 
-# setup: faster flavours on the failing paths
+# setup: faster flavours on the failing paths, unless the level turns this step off (ECO_SETUP_REPAIR = 0)
 set_dont_use $::env(DONT_USE_CELLS)
-if {[sta::worst_slack_cmd max] < 0} {
+set setup_repair [expr {[info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : 1}]
+if {$setup_repair && [sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_last_gasp -verbose
   sta::delays_invalid
