@@ -131,6 +131,16 @@ says otherwise.
      - 26,617 markers after the first pass, 15,050 after the second
      - 95,534 with macros (global route)
      - ``top_final.rst``
+   * - top-4 routed
+     - a174f80 top; lane-7 views to global route, lane-9 views from recovery on
+     - detailed routing bounded at three passes, recovery, ECO, GDS
+     - -60.0 (routed), -59.8 (after recovery and ECO)
+     - -3.62; -3.59
+     - -12.7 (routed), -12.6 (after ECO)
+     - 0 at global route
+     - 15,179 routing markers
+     - 1,005,212 um of wire
+     - ``top_final.rst``
    * - top-5
      - a174f80 top, lane-8 views; spine rows in the centre fence, density 0.45
      - global route; its incremental route stopped (GRT-0183)

@@ -220,6 +220,90 @@ repository.
 
 Not routed. The fence answers the ready output's path; it waits for a floorplan that also routes.
 
+Routing top-4 to GDS
+====================
+
+Top-4's global-route database (``5_1_grt.odb``, lane-7 views, the floorplan settings of commit 990da0c, which the
+configuration has again: density 0.60, fences without the spine rows) was routed again from the start with the bound of three passes
+(``DETAILED_ROUTE_END_ITERATION = 2``) on twelve threads, in ``build/top`` (the same folder as top-4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers
+     - minutes
+   * - 0
+     - 26,617
+     - 42.7
+   * - 1
+     - 15,050
+     - 46.2
+   * - 2
+     - 15,179
+     - 17.9
+
+The first two passes gave exactly the counts of the eight-thread run. The markers of the last pass
+(``5_route_drc.rpt``), by where their boxes lie:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - markers
+   * - centre column, y 100 to 120 um (the spine and the rows beside it)
+     - 10,132
+   * - centre column, elsewhere
+     - 3,632
+   * - west region (SRAMs and the input unit)
+     - 1,132
+   * - everywhere else
+     - 283
+
+By layer: M2 5,263, M3 3,998, M4 3,107, M5 1,222, M6 356, vias 1,203. By type: end-of-line keep-out 7,192,
+shorts 3,344, metal spacing 1,713, end-of-line spacing 1,690, cut spacing 969. Nine markers in ten lie in the
+centre column, and two in three at its crossing with the spine: the crossing holds more wiring and pins than
+its area routes, at either density tried.
+
+Recovery and the last repair
+============================
+
+From the routed database on, the top reads the lane-9 tile's views (``build/lane``), whose LEF differs from
+lane-7's only in the obstruction boxes' lower x. Both stages extract the top and time it at SS and FF with
+``flow/rast_lane/session.tcl``; leakage includes the tiles' and SRAMs' views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup WNS, SS
+     - setup TNS, SS
+     - hold WNS, FF
+     - leakage, SS
+     - RVT / LVT / SLVT
+   * - routed (5_route)
+     - -60.00 ps
+     - -3.622 ns
+     - -12.73 ps
+     - 1.3097 mW
+     - 80.3% / 16.5% / 3.2%
+   * - after recovery (2,080 cells to RVT, 265 SLVT to LVT)
+     - -59.77 ps
+     - -3.593 ns
+     - -12.63 ps
+     - 1.2458 mW
+     - 85.6% / 13.1% / 1.3%
+   * - after the ECO (two scan_en drivers to LVT)
+     - -59.77 ps
+     - -3.593 ns
+     - -12.63 ps
+     - 1.2458 mW
+     - 85.6% / 13.1% / 1.3%
+
+The ECO's flavour-swap setup repair crashed its session (signal 11) at the first move, worst endpoint
+``u_lane5/bus_data[453]`` with 242 failing endpoints; the top's ECO now leaves that step out
+(``ECO_SETUP_REPAIR = 0``).
+
 Not done
 ========
 

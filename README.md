@@ -13,12 +13,19 @@ The picture is the routed lane tile of run lane-7 (105.03 um square): the input 
 where the bus pins are, setup and the block test across the middle, and the quad queue along the east edge
 where the merge pins are.
 
+![rast_top routed, cells coloured by unit](runs/top_routed.png)
+
+The routed top of run top-4 (533.952 x 222.480 um): the SRAM columns and the input unit in the west, the eight
+tiles in two rows about the spine, the centre column between the second and third tile columns, and the output
+FIFO along the east edge.
+
 **The design is not signed off.** The specification, the model, the RTL and the bench are complete, and the
 bench meets the throughput and latency targets. The lane tile is signed off: its whole sign-off run on lane-9
 (commit e835ae0) reads SIGNOFF PASS, with +5.3 ps of setup at SS and +3.7 ps of hold at FF. The top (top-4)
-is placed within the setup target and globally routed without overflow; its detailed routing left 15,050 markers after two passes, most of them pin access on
-M2 where the centre column's cells crowd beside the spine. A spread centre column (run top-5) overflowed where
-the spine meets the column instead, and is withdrawn. The top has no GDS and no sign-off run yet.
+reaches GDS: detailed routing stops after three passes with 15,179 markers, nine in ten of them in the centre
+column and two in three where it crosses the spine. After recovery and the last repair the top reads -59.8 ps
+of setup at SS and -12.6 ps of hold at FF against the lane-9 views. A spread centre column (run top-5)
+overflowed in global routing where the spine meets the column instead, and is withdrawn. The top's whole sign-off run is not recorded yet.
 
 RTL freeze was declared at commit 1c56c9b: the tile is 105.03 um square and the top die 533.952 um by
 222.480 um. Two top-level changes followed at a174f80 for placed timing, and one in the tile at e835ae0 for the
@@ -38,18 +45,18 @@ on tile views and the typical-only SRAM model and are estimates until the top is
 | single enabled lane | about 0.4 to 0.5 primitives per clock | 0.502 | bench `test=masks`, a174f80 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | a174f80 (`build/s3_mutants`) |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | a174f80 (`build/s3_mutants`) |
-| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -15.0 ps at global route after repair | lane-9; top-4 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -59.8 ps routed, after the last repair (flow's extraction) | lane-9; top-4 routed |
 | placed slack, both levels | at least -50 ps | tile -14.5 ps; top -0.4 ps, in flat timing with the routed tile -0.4 ps and the merge loop +21.1 ps | lane-7; top-4 |
-| hold at FF | at least 0 | tile +3.7 ps (sign-off); top -15.1 ps at global route, on a scan path | lane-9; top-4 |
+| hold at FF | at least 0 | tile +3.7 ps (sign-off); top -12.6 ps routed, after the last repair | lane-9; top-4 routed |
 | tile starting utilization | 58% | 57.7% | lane-7 floorplan |
 | tile size | 26,000 cells planned | 47,118 cells, 6,396.9 um² final cell area, 105.03 um square | lane-9 |
 | top size | 18,000 cells planned | 21,437 synthesized standard cells | top-4 |
 | top outline | west-east width 2.4 times the height | 533.952 x 222.480 um (2.400) | top-4 floorplan |
 | plain channels between tiles | at most 10 um | 9.96 to 9.98 um | top-4 floorplan |
-| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top not recovered | lane-9 (`make check-vt-lane`) |
-| leakage recovery | a summary before and after, with timing | tile 0.272 to 0.216 mW at SS, setup +8.6 to +5.3 ps | lane-9 |
+| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top 85.6% RVT, 13.1% LVT, 1.3% SLVT (recovery stage's count) | lane-9 (`make check-vt-lane`); top-4 routed |
+| leakage recovery | a summary before and after, with timing | tile 0.272 to 0.216 mW at SS, setup +8.6 to +5.3 ps; top 1.310 to 1.246 mW at SS with tile and SRAM views, setup -60.0 to -59.8 ps | lane-9; top-4 routed |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (sign-off); top not measured | lane-9 |
-| routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M2 to M5; top routed globally on M2 to M7 | lane-9; top-4 |
+| routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M2 to M5; top on M2 to M7 (1,005,212 um, 15,179 markers left) | lane-9; top-4 routed |
 
 ## Closed and open
 
@@ -64,17 +71,18 @@ Closed:
   fast and typical Liberty, netlist, SPEF, SDC, GDS) built by `make`, and SIGNOFF PASS on lane-9
   (`runs/lane9.rst`). Scan shift passed through both of its routed chains.
 - Placed timing of both levels within 50 ps, the merge loop included (`runs/top_final.rst`).
-- The top's global route without overflow.
+- The top's global route without overflow, and the top routed to GDS, with markers (top-4).
 - The project's own checks (`checks/`): scan shift, flat timing, Vt mix and leakage, floorplan figures; each
   was seen to fail on a bad input. Scan shift passed through both chains of the routed tile.
 - CI (`.ci/run`, which calls `make ci`).
 
 Open (each miss also stands in `signoff/pending`):
-- The top: detailed routing, then leakage recovery, the last repair, GDS and the whole sign-off run, flat timing
-  on routed databases, scan shift through the top's routed chains and its Vt mix (`runs/top_final.rst`). The
-  crossing of the spine and the centre column is the obstacle: packed at top-4's settings, its cells leave
-  detailed routing thousands of markers; spread into the spine rows (top-5), the spine's wires overflow there,
-  setup read -110.9 ps after the global-route repair, and the router then stopped on the clock root (GRT-0183).
+- The top's layout (`runs/top_final.rst`): 15,179 routing markers after the bounded detailed routing, setup
+  -59.8 ps and hold -12.6 ps. The crossing of the spine and the centre column is the obstacle: packed at top-4's
+  settings, its cells leave the markers there; spread into the spine rows (top-5), the spine's wires overflow
+  there, setup read -110.9 ps after the global-route repair, and the router then stopped on the clock root
+  (GRT-0183). The centre column needs more room at the crossing.
+- The top's whole sign-off run, flat timing on routed databases and scan shift through the top's routed chains.
 - The top's ready output: left free, the input unit's `ready_q` and `west_valid` registers are placed in the
   centre column, and the ready output crosses the die twice (top-5, -145.5 ps after the tree). Fenced into the
   west channel (top-6, not kept) the path met, but that run's SRAM clock hookup broke hold.
