@@ -304,11 +304,43 @@ The ECO's flavour-swap setup repair crashed its session (signal 11) at the first
 ``u_lane5/bus_data[453]`` with 242 failing endpoints; the top's ECO now leaves that step out
 (``ECO_SETUP_REPAIR = 0``).
 
+Checks on the routed top
+========================
+
+The project's own checks on the routed top (``build/checks_s4``), against the routed lane-9 tile:
+
+- Flat timing (``make check-flat-timing``, both netlists, the top's and each tile copy's routed SPEF): failed.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - mode, corner
+       - setup (ps)
+       - hold (ps)
+     * - func, slow
+       - -157.3 (TNS -82.7 ns)
+       - -92.4
+     * - func, fast
+       - +18.4
+       - -109.2
+     * - shift, slow
+       - +1,517.5
+       - -81.4
+     * - shift, fast
+       - +1,679.3
+       - -90.9
+
+  Worst setup: ``u_core_reset.stretch`` to the east output ``quad_valid[1]``. Worst hold: ``quad_ready`` to
+  ``u_output.store_data[1][90]`` (slow) and ``prim_data[335]`` to ``u_input.west_data[335]`` (fast). 4,016
+  drivers were only partly annotated with parasitics. The merge loop into each tile reads +416.8 ps of setup
+  or more at the fast corner, and its hold at least +177.7 ps.
+- Vt mix (``make check-vt-top``): passed; after recovery 84.5% RVT and 1.3% SLVT.
+- Floorplan figures (``make check-floorplan-figures``): passed; channels and spine 9.96 to 9.98 um.
+- The bump feed points written by the grid hook equal the committed copy (``cmp`` in ``make final-top``).
+
 Not done
 ========
 
-- Detailed routing did not converge. Leakage recovery, the last repair, GDS and the top's sign-off wait for a
-  routed top.
-- Flat timing, scan shift and the Vt mix on the routed top.
-- The top's tree was balanced to the lane-7 views. The lane-8 views clock the tile 26 ps earlier at SS, which
-  the top will see at its next stage.
+- A floorplan that routes where the spine meets the centre column; the top's timing, IR drop and routing
+  misses follow from the layout as it stands.
+- The SRAM clock hookup (leaf nets only) and the ready output's registers (top-6's west fence).

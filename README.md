@@ -53,7 +53,7 @@ on tile views and the typical-only SRAM model and are estimates until the top is
 | top size | 18,000 cells planned | 21,437 synthesized standard cells | top-4 |
 | top outline | west-east width 2.4 times the height | 533.952 x 222.480 um (2.400) | top-4 floorplan |
 | plain channels between tiles | at most 10 um | 9.96 to 9.98 um | top-4 floorplan |
-| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top 85.6% RVT, 13.1% LVT, 1.3% SLVT (recovery stage's count) | lane-9 (`make check-vt-lane`); top-4 routed |
+| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top 84.5% RVT, 1.3% SLVT | lane-9, top-4 routed (`make check-vt-lane`, `make check-vt-top`) |
 | leakage recovery | a summary before and after, with timing | tile 0.272 to 0.216 mW at SS, setup +8.6 to +5.3 ps; top 1.310 to 1.246 mW at SS with tile and SRAM views, setup -60.0 to -59.8 ps | lane-9; top-4 routed |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (sign-off); top not measured | lane-9 |
 | routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M2 to M5; top on M2 to M7 (1,005,212 um, 15,179 markers left) | lane-9; top-4 routed |
@@ -82,7 +82,10 @@ Open (each miss also stands in `signoff/pending`):
   settings, its cells leave the markers there; spread into the spine rows (top-5), the spine's wires overflow
   there, setup read -110.9 ps after the global-route repair, and the router then stopped on the clock root
   (GRT-0183). The centre column needs more room at the crossing.
-- The top's whole sign-off run, flat timing on routed databases and scan shift through the top's routed chains.
+- Flat timing of the routed top with the routed tile (`make check-flat-timing`): setup -157.3 ps at SS, from
+  the core reset's stretch register to the east output `quad_valid[1]`, and hold -109.2 ps at FF on the west
+  input port; 4,016 drivers only partly annotated with parasitics.
+- The top's whole sign-off run, and scan shift through the top's routed chains.
 - The top's ready output: left free, the input unit's `ready_q` and `west_valid` registers are placed in the
   centre column, and the ready output crosses the die twice (top-5, -145.5 ps after the tree). Fenced into the
   west channel (top-6, not kept) the path met, but that run's SRAM clock hookup broke hold.
