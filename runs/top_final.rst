@@ -332,8 +332,9 @@ The project's own checks on the routed top (``build/checks_s4``), against the ro
 
   Worst setup: ``u_core_reset.stretch`` to the east output ``quad_valid[1]``. Worst hold: ``quad_ready`` to
   ``u_output.store_data[1][90]`` (slow) and ``prim_data[335]`` to ``u_input.west_data[335]`` (fast). 4,016
-  drivers were only partly annotated with parasitics. The merge loop into each tile reads +416.8 ps of setup
-  or more at the fast corner, and its hold at least +177.7 ps.
+  drivers were only partly annotated with parasitics. The merge loop reads -22.3 ps of setup at SS into its worst tile
+  (``u_lane6``, from ``u_lane2``'s head flags), and four of the eight tiles miss by up to that; at placement it
+  read +21.1 ps. Its hold is at least +157.9 ps.
 - Vt mix (``make check-vt-top``): passed; after recovery 84.5% RVT and 1.3% SLVT.
 - Floorplan figures (``make check-floorplan-figures``): passed; channels and spine 9.96 to 9.98 um.
 - The bump feed points written by the grid hook equal the committed copy (``cmp`` in ``make final-top``).
