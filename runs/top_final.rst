@@ -335,6 +335,8 @@ The project's own checks on the routed top (``build/checks_s4``), against the ro
   drivers were only partly annotated with parasitics. The merge loop reads -22.3 ps of setup at SS into its worst tile
   (``u_lane6``, from ``u_lane2``'s head flags), and four of the eight tiles miss by up to that; at placement it
   read +21.1 ps. Its hold is at least +157.9 ps.
+- Scan shift (``make check-scan-top``, Icarus): passed through all 21 chains, the sixteen tile chains, the four
+  core chains and the ring chain, 39,129 flops in 2,444 shift cycles (2,925 s).
 - Vt mix (``make check-vt-top``): passed; after recovery 84.5% RVT and 1.3% SLVT.
 - Floorplan figures (``make check-floorplan-figures``): passed; channels and spine 9.96 to 9.98 um.
 - The bump feed points written by the grid hook equal the committed copy (``cmp`` in ``make final-top``).

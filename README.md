@@ -75,7 +75,8 @@ Closed:
 - Placed timing of both levels within 50 ps, the merge loop included (`runs/top_final.rst`).
 - The top's global route without overflow, and the top routed to GDS, with markers (top-4).
 - The project's own checks (`checks/`): scan shift, flat timing, Vt mix and leakage, floorplan figures; each
-  was seen to fail on a bad input. Scan shift passed through both chains of the routed tile.
+  was seen to fail on a bad input. Scan shift passed through both chains of the routed tile (lane-9) and through
+  all 21 chains of the routed top (top-4 routed, 39,129 flops, Icarus, 2,925 s).
 - CI (`.ci/run`, which calls `make ci`).
 
 Open (each miss also stands in `signoff/pending`):
@@ -90,7 +91,6 @@ Open (each miss also stands in `signoff/pending`):
 - The top's sign-off misses, listed with their figures in `signoff/pending`: slew, timing, port skew and clock
   slew, IR drop at one SRAM (7.8% on VSS), shorts and routing rules, and the tile's obstructions against the
   LEF the top was routed with. The top's `drc` result is not recorded.
-- Scan shift through the top's routed chains.
 - The top's ready output: left free, the input unit's `ready_q` and `west_valid` registers are placed in the
   centre column, and the ready output crosses the die twice (top-5, -145.5 ps after the tree). Fenced into the
   west channel (top-6, not kept) the path met, but that run's SRAM clock hookup broke hold.
