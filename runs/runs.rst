@@ -133,12 +133,12 @@ says otherwise.
      - ``top_final.rst``
    * - top-4 routed
      - a174f80 top; lane-7 views to global route, lane-9 views from recovery on
-     - detailed routing bounded at three passes, recovery, ECO, GDS
+     - detailed routing bounded at three passes, recovery, ECO, GDS, sign-off (SIGNOFF FAIL, 21 passed)
      - -60.0 (routed), -59.8 (after recovery and ECO)
      - -3.62; -3.59
      - -12.7 (routed), -12.6 (after ECO)
      - 0 at global route
-     - 15,179 routing markers
+     - 15,179 routing markers; 1,761 at sign-off drc
      - 1,005,212 um of wire
      - ``top_final.rst``
    * - top-5

@@ -341,6 +341,42 @@ The project's own checks on the routed top (``build/checks_s4``), against the ro
 - Floorplan figures (``make check-floorplan-figures``): passed; channels and spine 9.96 to 9.98 um.
 - The bump feed points written by the grid hook equal the committed copy (``cmp`` in ``make final-top``).
 
+Sign-off
+========
+
+``signoff run signoff/rast_top.toml -j 10 --record`` on the routed top (``build/top_signoff``, 1 h 12 min; its
+figures are in ``signoff.csv``): **SIGNOFF FAIL rast_top: 21 passed; failed: macros, routing, ir, drc, lvs,
+slack, clocks, electrical**. The bench, mutants, coverage, gate simulation, equivalence, the register check,
+crossings, the constraint checks, parasitics and power pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst item
+   * - slack
+     - setup -59.8 ps at SS (``u_dispatch.bus_data[453]`` to ``u_lane5/bus_data[453]``, 199 endpoints, TNS
+       -3.59 ns); hold -12.6 ps at FF on a ``u_merge.choice_select`` scan input; -71.6 ps in shift at SS from
+       ``rst_n`` to ``u_core_reset.stage1``
+   * - electrical
+     - 272 pins over the 320 ps slew limit at SS, worst 897 ps at ``_25507_/A1``
+   * - clocks
+     - port skew 115.4 ps at SS (57 of 1,833 port registers over 50 ps); clock slew 145.9 ps at TT on 60 pins
+   * - ir
+     - 4.71% on VDD and 7.84% on VSS at the SRAM ``u_input.gen_bank[0].gen_word[3]``, against 2%
+   * - drc
+     - 1,761 violations in 13 rules on M4 to M7 and V3 to V6, around x 284 to 297 um, y 100 to 115 um
+   * - lvs
+     - 327 shorts
+   * - routing
+     - 35 of 39 rule items, on the router's markers
+   * - macros
+     - the tile's implant obstructions differ from the LEF the layout was made with (lane-7 against lane-9)
+
+The power figure is 214.4 mW at TT over the workload: 192.3 mW in the macros, each tile counted with the
+15.51 mW of its own sign-off run and the SRAMs with the power that their Liberty and the configuration state,
+and 22.1 mW in the top's own cells.
+
 Not done
 ========
 

@@ -25,9 +25,10 @@ bench meets the throughput and latency targets. The lane tile is signed off: its
 reaches GDS: detailed routing stops after three passes with 15,179 markers, nine in ten of them in the centre
 column and two in three where it crosses the spine. After recovery and the last repair the top reads -59.8 ps
 of setup at SS and -12.6 ps of hold at FF against the lane-9 views. A spread centre column (run top-5)
-overflowed in global routing where the spine meets the column instead, and is withdrawn. The top's whole sign-off run (`build/top_signoff`) fails `electrical`, `slack`, `macros`, `clocks`,
-`ir`, `lvs` and `routing`, each with its figure in `signoff/pending`, and passes the function, structure,
-crossing, constraint and power checks; its `drc` result is not recorded here.
+overflowed in global routing where the spine meets the column instead, and is withdrawn. The top's whole sign-off run (`build/top_signoff`, recorded in `runs/signoff.csv`) reads SIGNOFF
+FAIL: 21 checks pass, among them the bench, mutants, coverage, gate simulation, the register check, crossings,
+constraints and power, and `electrical`, `slack`, `macros`, `clocks`, `ir`, `drc`, `lvs` and `routing` fail, each
+with its figure in `signoff/pending`.
 
 RTL freeze was declared at commit 1c56c9b: the tile is 105.03 um square and the top die 533.952 um by
 222.480 um. Two top-level changes followed at a174f80 for placed timing, and one in the tile at e835ae0 for the
@@ -90,7 +91,7 @@ Open (each miss also stands in `signoff/pending`):
   input port; 4,016 drivers only partly annotated with parasitics.
 - The top's sign-off misses, listed with their figures in `signoff/pending`: slew, timing, port skew and clock
   slew, IR drop at one SRAM (7.8% on VSS), shorts and routing rules, and the tile's obstructions against the
-  LEF the top was routed with. The top's `drc` result is not recorded.
+  LEF the top was routed with, and 1,761 DRC violations in the top's own wiring at the crossing.
 - The top's ready output: left free, the input unit's `ready_q` and `west_valid` registers are placed in the
   centre column, and the ready output crosses the die twice (top-5, -145.5 ps after the tree). Fenced into the
   west channel (top-6, not kept) the path met, but that run's SRAM clock hookup broke hold.
