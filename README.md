@@ -37,7 +37,9 @@ port, a register's function or a cycle count.
 
 ## Targets and results
 
-Figures come from the commit and run named in each row. Runs are listed in `runs/runs.rst`. Top figures rest
+Figures come from the commit and run named in each row. Runs are listed in `runs/runs.rst`. Lane-9 was built
+at commit e835ae0; the routed top (top-4 routed) has the top RTL of a174f80 and was recovered, repaired and
+streamed with the flow of commit 5bcbc71. Top figures rest
 on tile views and the typical-only SRAM model and are estimates until the top is signed off.
 
 | target | specification | measured | run |
