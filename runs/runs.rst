@@ -185,12 +185,12 @@ says otherwise.
      - ``top8.rst``
    * - top-9
      - f98fba2 (a174f80 top), lane-9 views; as top-8 with the crossing's rows under a partial blockage of 30%
-     - global routing and its repair (12 threads)
+     - detailed routing, converged (12 threads); database lost with the machine before recovery
      - -260.6 (placement), -3.4 (its repair); +7.5 (tree); -87.5 to +9.8 (global route)
      - -158.3 (placement); -36.2 (global route, before its repair)
      - +14.4 (tree, 2,961 hold buffers); +9.9 (global route, 79 more)
      - 0 after 4 extra passes
-     - not run
+     - 15,346 after pass 0, 3,640 after pass 1, 0 after pass 6 (1 h 36 min)
      - 56,216 with macros (synthesis)
      - ``top9.rst``
 

@@ -73,3 +73,38 @@ The global-route usage of the crossing's window (``runs/top9_crossing.png``, ``m
 ``5_1_grt.odb``) has no full band beside the crossing, as top-8's had (``runs/top8_crossing.png``). The column
 reads 80% to 100% throughout, with single full gcells. Detailed routing started as the session ended and was
 lost with it.
+
+Detailed routing
+================
+
+Detailed routing was run again from ``5_1_grt.odb``, in a worktree of commit 75c96ce (the flow of f98fba2 with
+002f338), with no pass bound, on 12 threads (``make do-5_2_route do-5_3_fillcell do-5_route`` in the flow's
+makefile). It converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations after the pass
+     - 15,346
+     - 3,640
+     - 3,414
+     - 170
+     - 16
+     - 6
+     - 0
+
+It took 1 h 36 min, passes 0 and 1 about 35 minutes each, at a peak of about 21 GB. Top-8 left 9,319 after its
+third pass, top-4 15,179. The partial blockage over the crossing is therefore the floorplan that the top is built
+with.
+
+The machine that held the build was replaced before recovery, the ECO and GDS had run, and the routed database
+and its log were lost with it; the figures above were read from the router's log while the run went on. No
+sign-off run was made on it. The next top run (top-10) rebuilds both levels from the checkout.
