@@ -607,11 +607,24 @@ its test enable. A disabled lane still sees a core reset, because the reset rest
 ``ring_clk`` enters on the west edge and is routed to the station in the channel between tile columns 0 and 1.
 
 The SRAM clock pins are taken off the net before the tree is built, because the tree builder would give them a
-macro tree of their own clocked well ahead of the registers. After the tree, each SRAM gets a buffer of the size
-of the nearest leaf buffer, driven from that leaf's parent net, so that it is clocked about with the registers
-around it. A register that the tree hangs on an inner net also gets a leaf buffer of its own. The tree is
-routed without non-default rules, because the incremental route after repair stopped on the double-spaced root
-``clk_regs`` with a heap underflow (GRT-0183, run top-5).
+macro tree of their own clocked well ahead of the registers. A register that the tree hangs on an inner net
+gets a leaf buffer of its own. The tree is then balanced at the slow corner with placement parasitics, before
+timing repair:
+
+- The tree builder sets its branch points by geometry, while the registers sit in the narrow fences and
+  channels, so a last-level buffer can drive leaves up to 190 um away, and the long-net repair adds a stage on
+  some of those nets. Leaves whose registers are clocked more than 30 ps before the latest (98th percentile)
+  get one more buffer of their driver's size at their driver, in two timed rounds.
+- Each tile gets a buffer beside its clock pin, then BUFx8 delay stages (about 24 ps each) until its pin
+  arrival is within 17 ps of the registers' mean arrival less the tile's own insertion delay from its slow
+  timing view. A tile that had a stage taken off again is left as it is. The
+  tile's registers are then clocked with the top's, which the bus and head paths between them need.
+- Each SRAM gets a buffer beside its clock pins, fed by a branch buffer at the driver of a tree net. The net
+  is chosen among the five above the nearest leaf by timing each in place, for an arrival 30 ps ahead of the
+  mean of the 50 nearest registers, which leaves the write pins' hold to the tree rather than to hold buffers.
+
+The tree is routed without non-default rules, because the incremental route after repair stopped on the
+double-spaced root ``clk_regs`` with a heap underflow (GRT-0183, run top-5).
 
 Port budgets count from the mean clock arrival at the registers. The budgets of every top and tile port are
 in *Kilcullen-RAST interface*. Flat timing of the whole top confirms the tile budgets.

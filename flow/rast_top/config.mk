@@ -60,6 +60,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 # Routability inflation made the global placer diverge inside the narrow east fence.
 export GPL_ROUTABILITY_DRIVEN = 0
+# Repair holds slew 20% under the library's 320 ps at placement and after global routing: the routed top-4
+# had 272 pins over the limit at SS in sign-off, from wires that routing made longer than their estimates.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rast_top/post_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/rast_top/post_resize.tcl
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
