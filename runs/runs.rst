@@ -111,6 +111,16 @@ says otherwise.
      - 0 (sign-off drc and routing pass); SIGNOFF PASS
      - 5,802 (synthesized)
      - ``lane9.rst``
+   * - lane-10
+     - 75c96ce (tile as lane-9)
+     - GDS, views, sign-off (8 threads)
+     - +5.3 (sign-off, SS)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0 (global route)
+     - 0 after pass 8 (64.5 min); SIGNOFF PASS
+     - 5,802 (synthesized)
+     - ``lane10.rst``
    * - top-2
      - 1c56c9b; tile views of a lane placement and tree of the same RTL
      - global route (detailed route stopped at 30% of its first pass)
