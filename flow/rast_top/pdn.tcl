@@ -37,4 +37,9 @@ add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -off
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+# The core's M7 straps stand 10.8 um apart, so the 7.7 um of an sram column and its halo can lie between two of
+# them: in run top-10 the M6 straps over bank 1 met no M7 strap, and its VDD pins were left off the grid
+# (PSM-0069 in the final report). The sram grid carries M7 straps of its own, which meet the M8 straps above.
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid srams -layers {M7 M8} -cut_pitch 0.078
 

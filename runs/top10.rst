@@ -1,0 +1,158 @@
+=====================================================
+Top-10: one build with the tile, and a balanced tree
+=====================================================
+
+Run top-10 built ``rast_top`` from a worktree of commit 8586ea3 with ``make final-top`` (12 threads,
+``build/top``) against the views of run lane-10 (``LANE_DIR=build/lane``), which the same checkout builds, so
+that placement, routing and sign-off read one tile. It differs from top-9 in two points of the flow:
+
+- the post-tree hook balances the clock tree before repair (``flow/rast_top/clock_balance.tcl``; the trial is
+  recorded in ``clock_trial.rst``);
+- placement and global-route repair keep slew 20% under the library's limit (``SLEW_MARGIN = 20``).
+
+Placement
+=========
+
+Synthesis gave the same netlist as top-9 (56,215.6 um² with macros). The global placer again raised the east
+fence's target (GPL-0302). Placement repair took setup from 864 violating endpoints to -3.4 ps, with three
+endpoints left on ``quad_valid[3]``, as in top-9. Stage times: global placement 14 min, repair 9.5 min,
+detailed placement 6.5 min.
+
+Clock tree
+==========
+
+The hook's report, at SS with placement parasitics, over the 3,878 registers of ``clk`` outside the tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - arrival range (ps)
+     - mean (ps)
+     - about the mean (ps)
+   * - after the tree
+     - 561.8 to 703.6
+     - 614.0
+     - -52.2 / +89.6
+   * - after the leaves (644 leaf stages)
+     - 609.6 to 703.6
+     - 650.7
+     - -41.1 / +52.9
+   * - after the tiles and SRAMs
+     - 609.6 to 703.6
+     - 652.0
+     - -42.4 / +51.6
+
+The tiles' clock pins came to 275.2 to 293.6 ps against a target of 287.5 ps (the lane-10 view's insertion of
+363.2 ps), with two or three BUFx8 stages each and 25.8 ps of slew. The SRAMs came to within 4 to 30 ps of their
+targets. The latest registers hang on twelve leaves (``clknet_leaf_396`` to ``407``) whose own stage takes 56
+to 60 ps against about 30 elsewhere: their parent net is slow, which the hook does not yet treat.
+
+The port registers, measured on ``4_1_cts.odb`` after repair by a trial script that takes the registers in the
+fanout of each data input and the fanin of each data output (1,829 registers; sign-off counted 1,833 on top-4),
+lie at 624.9 to 702.1 ps about a mean of 658.6 ps: -33.7 / +43.5 ps, none over 50. The latest is
+``u_core_reset.stretch``.
+
+Repair after the tree found 1,896 setup endpoints (-96.8 ps) and 2,760 hold endpoints (-110.2 ps, at the scan
+input of ``u_core_reset.stage1``), and ended at +5.9 ps setup and +12.7 ps hold. The repair reported 1,932 hold
+buffer insertions; the database holds 5,246 instances named ``hold*``. Counted at the pin where each chain ends:
+2,369 chains on scan inputs, 495 on ``u_input.west_data``, 172 on ``u_merge.out_data``, 65 on input buffers and
+26 on ``u_dispatch.bus_data``; none on an SRAM pin. The stage took 10 min 20 s.
+
+Global routing
+==============
+
+No overflow after 5 extra passes, with 1,096,371 um of wire (top-9: 4 passes, 1,104,854 um). Repair with
+global-route parasitics fixed 127 slew violations (35 buffers, 44 resized), then took setup from -97.7 ps
+(``u_input.register_data[478]``, 956 endpoints) to +8.1 ps with one endpoint short of the 10 ps margin
+(``u_lane0/head_pop[0]``), and hold from 198 endpoints to +15.0 ps with 307 hold buffer insertions. The stage's
+report reads setup +6.58 ps, no TNS, and took 25 min (top-9: 40 min).
+
+Detailed routing
+================
+
+Detailed routing converged in seven passes, in 1 h 28 min on 12 threads at a peak of 23.9 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - top-10
+     - 14,821
+     - 3,261
+     - 2,833
+     - 89
+     - 8
+     - 8
+     - 0
+   * - top-9
+     - 15,346
+     - 3,640
+     - 3,414
+     - 170
+     - 16
+     - 6
+     - 0
+
+The global-route usage of the crossing's window is in ``runs/top10_crossing.png`` (``make picture-congestion``,
+no marker left), and the routed top with each unit's cells in a colour of its own in ``runs/top10_units.png``
+(``make picture-top``).
+
+Recovery and the last repair
+============================
+
+From the stages' own reports (extracted parasitics, SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup WNS, SS
+     - setup TNS, SS
+     - hold WNS, FF
+     - leakage, SS
+     - RVT / LVT / SLVT
+   * - routed (5_route)
+     - -72.89 ps
+     - -16.17 ns
+     - -7.10 ps
+     - 1.3064 mW
+     - 75.9% / 21.2% / 2.9%
+   * - after recovery (1,798 cells to RVT, 86 SLVT to LVT)
+     - -72.91 ps
+     - -16.26 ns
+     - -7.35 ps
+     - 1.2593 mW
+     - 81.2% / 17.2% / 1.6%
+   * - after the ECO (208 setup-path cells one flavour faster)
+     - -46.18 ps
+     - -0.43 ns
+     - -7.05 ps
+     - 1.2668 mW
+     - not read
+
+Setup lost about 80 ps between global routing (+6.6 ps) and extraction. The worst routed paths
+(``5_route.odb`` with its SPEF, 3,000 paths read by a script outside the flow) run from
+``u_dispatch.credit_count`` and ``credit_arrival`` into ``u_input.register_data`` (431 endpoints) and from
+``u_merge.out_valid`` into the output FIFO (192). Their launch registers hang on leaves of the slow parent nets
+named above: on ``clkbuf_leaf_419``, the stage from the parent's buffer ``wire19635`` to the registers took
+125.4 ps routed against 84.0 ps estimated, and the register's clock came 69 ps later than the balancing had
+measured. The clock wires of the tree's fifth level, 100 to 260 um long with up to 16 loads and 80 to 255 ps of
+slew at their loads, are the cause, and the next run has to give them repeaters before the balancing.
+
+Final stage
+===========
+
+The flow's final report stopped on its power grid analysis (PSM-0069): the M6 straps of the SRAM grid over
+bank 1 (x 37.8 to 45.5 um) meet no M7 strap, because the core's M7 straps stand 10.8 um apart, so the four SRAMs
+of bank 1 have no supply connection. The GDS was then streamed by hand from ``6_final.odb`` with the flow's
+``do-gds`` step (35 s). ``flow/rast_top/pdn.tcl`` now gives the SRAM grid M7 straps of its own at 2.7 um, joined
+to the M8 straps; rebuilt on top-10's tap-cell database, it draws three M7 straps of each rail over every SRAM
+(none over bank 1 before). Its connectivity is judged only by the next run's final report.
