@@ -64,6 +64,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # had 272 pins over the limit at SS in sign-off, from wires that routing made longer than their estimates.
 export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rast_top/post_global_place.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/rast_top/pre_resize.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/rast_top/post_resize.tcl
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 # The global placer can leave a stray cell over a tile, more than the stock 500 sites from a free row.
