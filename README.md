@@ -13,34 +13,29 @@ The picture is the routed lane tile of run lane-7 (105.03 um square): the input 
 where the bus pins are, setup and the block test across the middle, and the quad queue along the east edge
 where the merge pins are.
 
-![rast_top routed, cells coloured by unit](runs/top4_units.png)
+![rast_top routed, cells coloured by unit](runs/top10_units.png)
 
-The routed top of run top-4 (533.952 x 222.480 um), with routing hidden and each unit's cells in a colour of
-their own: the SRAM columns and the input unit in the west, the eight tiles in two rows about the spine, the
-merge, ring and counters in the centre column, and the output FIFO along the east edge. The merge packed
-where the centre column crosses the spine, and detailed routing left most of its markers there
-(`runs/top4_crossing.png`, global-route usage with the markers in white). The floorplan was changed for it
-(specification, section Top outline).
+The routed top of run top-10 (533.952 x 222.480 um), with routing hidden and each unit's cells in a colour of
+their own: the SRAM columns and the input unit in the west, the ring and counters in the channel between tile
+columns 0 and 1, the eight tiles in two rows about the spine, the merge in the centre column, and the output
+FIFO along the east edge.
 
 **The design is not signed off.** The specification, the model, the RTL and the bench are complete, and the
-bench meets the throughput and latency targets. The lane tile is signed off: its whole sign-off run on lane-9
-(commit e835ae0) reads SIGNOFF PASS, with +5.3 ps of setup at SS and +3.7 ps of hold at FF. The top's last
-routed database is still top-4's, whose whole sign-off run (`build/top_signoff`, recorded in
-`runs/signoff.csv`) reads SIGNOFF FAIL: 21 checks pass, and `electrical`, `slack`, `macros`, `clocks`, `ir`,
-`drc`, `lvs` and `routing` fail, each with its figure in `signoff/pending`.
+bench meets the throughput and latency targets. The lane tile is signed off: run lane-10 rebuilt it from the
+checkout (commit 75c96ce, 2 h 16 min on 8 threads) and its sign-off run at commit 8586ea3 reads SIGNOFF PASS,
+27 checks passed, with +5.3 ps of setup at SS and +3.7 ps of hold at FF (`runs/lane10.rst`).
 
-The top's floorplan was redesigned from measurements of top-4's routed database (`flow/rast_top/crossing.py`):
-the ring and counters moved to the west channel, the top is placed at 0.45, and the crossing of the spine and
-the centre column keeps its rows under a partial placement blockage of 30%. Run top-8 (commit e15e16f,
-`runs/top8.rst`), in which the crossing kept no rows, reached detailed routing with 27,242, 14,112 and 9,319
-violations after its first three passes (top-4: 26,617, 15,050 and 15,179), but packed the rows beside the
-crossing to 97%. Run top-9 (commit f98fba2 with the
-blockage taken off after global placement as in 002f338, `runs/top9.rst`) kept every band of the column at 45%
-or less, met setup and hold after the tree with 2,961 hold buffers (top-4: 7,580), and routed globally without
-overflow after 4 extra passes, with setup and hold met after the global-route repair (`runs/top9_crossing.png`).
-Its detailed routing had not run when these figures were taken. The power
-grid, the bump pattern, the SRAM clock hookup and the ECO's setup repair changed with it, and none of them has
-been through sign-off yet.
+The top was built once against those tile views (run top-10, commit 8586ea3, `runs/top10.rst`): placement,
+a clock tree balanced by the project's own post-tree step (`runs/clock_trial.rst`), global routing without
+overflow, and detailed routing that converged to no violation in seven passes (1 h 28 min on 12 threads), as
+top-9's did. It is not signed off. Its sign-off run (`build/top_signoff`) passes `clocks` (port skew and clock
+slew), `routing` and the shorts of `lvs`, and fails `grid`, `macros`, `ir` and the opens of `lvs` (the four SRAMs
+of bank 1 are off the supply grid), `slack` (setup -46.2 ps at SS on 20 endpoints after the ECO; hold -5.6 ps at
+FF and -33.2 ps in shift from `rst_n`), and `electrical` (51 pins over the slew limit at SS, most on the
+unbuffered `test_mode` net). The grid and `test_mode` causes have fixes in the flow, and the shift hold an
+exception with its reason, that no top run has built yet; the setup loss comes from long clock wires of the
+tree's fifth level, which the balancing does not yet treat. The `exceptions` check of that run failed on the
+shift constraints while they were being edited during the run, and is to be run again.
 
 RTL freeze was declared at commit 1c56c9b: the tile is 105.03 um square and the top die 533.952 um by
 222.480 um. Two top-level changes followed at a174f80 for placed timing, and one in the tile at e835ae0 for the
@@ -49,10 +44,10 @@ port, a register's function or a cycle count.
 
 ## Targets and results
 
-Figures come from the commit and run named in each row. Runs are listed in `runs/runs.rst`. Lane-9 was built
-at commit e835ae0; the routed top (top-4 routed) has the top RTL of a174f80 and was recovered, repaired and
-streamed with the flow of commit 5bcbc71. Top figures rest
-on tile views and the typical-only SRAM model and are estimates until the top is signed off.
+Figures come from the commit and run named in each row. Runs are listed in `runs/runs.rst`. Lane-10 was
+built at commit 75c96ce and signed off at 8586ea3 (figures equal to lane-9's, commit e835ae0); top-10 was
+built at commit 8586ea3 (top RTL of a174f80). Top figures rest on tile views and the typical-only SRAM model
+and are estimates until the top is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -62,18 +57,18 @@ on tile views and the typical-only SRAM model and are estimates until the top is
 | single enabled lane | about 0.4 to 0.5 primitives per clock | 0.502 | bench `test=masks`, a174f80 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | a174f80 (`build/s3_mutants`) |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | a174f80 (`build/s3_mutants`) |
-| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -59.8 ps routed, after the last repair (flow's extraction) | lane-9; top-4 routed |
+| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -46.2 ps (sign-off, 20 endpoints), -72.9 ps routed before the ECO | lane-10; top-10 |
 | placed slack, both levels | at least -50 ps | tile -14.5 ps; top -0.4 ps, in flat timing with the routed tile -0.4 ps and the merge loop +21.1 ps | lane-7; top-4 |
-| hold at FF | at least 0 | tile +3.7 ps (sign-off); top -12.6 ps routed, after the last repair | lane-9; top-4 routed |
+| hold at FF | at least 0 | tile +3.7 ps (sign-off); top -5.6 ps (sign-off, 4 endpoints), -33.2 ps in shift | lane-10; top-10 |
 | tile starting utilization | 58% | 57.7% | lane-7 floorplan |
-| tile size | 46,920 cells, the plan corrected to the first synthesis (26,000 in the requirement) | 47,118 cells, 6,396.9 um² final cell area, 105.03 um square | lane-9 |
+| tile size | 46,920 cells, the plan corrected to the first synthesis (26,000 in the requirement) | 47,118 cells, 6,396.9 um² final cell area, 105.03 um square | lane-10 |
 | top size | 21,437 standard cells, the plan corrected to the first synthesis (18,000 in the requirement) | 21,437 synthesized standard cells | top-4 |
 | top outline | west-east width 2.4 times the height | 533.952 x 222.480 um (2.400) | top-4 floorplan |
 | plain channels between tiles | at most 10 um | 9.96 to 9.98 um | top-4 floorplan |
 | Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top 84.5% RVT, 1.3% SLVT | lane-9, top-4 routed (`make check-vt-lane`, `make check-vt-top`) |
-| leakage recovery | a summary before and after, with timing | tile 0.272 to 0.216 mW at SS, setup +8.6 to +5.3 ps; top 1.310 to 1.246 mW at SS with tile and SRAM views, setup -60.0 to -59.8 ps | lane-9; top-4 routed |
+| leakage recovery | a summary before and after, with timing | tile 0.272 to 0.216 mW at SS, setup +8.6 to +5.3 ps; top 1.306 to 1.259 mW at SS with tile and SRAM views, setup -72.9 ps before and after | lane-10; top-10 (flow's reports) |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (sign-off); top not measured | lane-9 |
-| routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M2 to M5; top on M2 to M7 (1,005,212 um, 15,179 markers left) | lane-9; top-4 routed |
+| routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M2 to M5; top on M2 to M7 (1,096,371 um at global route, no marker left) | lane-10; top-10 |
 
 ## Closed and open
 
@@ -86,7 +81,15 @@ Closed:
 - RTL freeze, with the outlines above.
 - The tile, signed off: routed to GDS with leakage recovery, a last repair stage and hand-off views (LEF, slow,
   fast and typical Liberty, netlist, SPEF, SDC, GDS) built by `make`, and SIGNOFF PASS on lane-9
-  (`runs/lane9.rst`). Scan shift passed through both of its routed chains.
+  (`runs/lane9.rst`) and again on lane-10, rebuilt from the checkout (`runs/lane10.rst`). Scan shift passed
+  through both of its routed chains (lane-9).
+- The top's detailed routing on the changed floorplan: converged to no violation in seven passes in top-9 and
+  top-10 (`runs/top9.rst`, `runs/top10.rst`).
+- One build: top-10 was placed, routed and signed off against the views of the tile that the same checkout
+  built (lane-10).
+- Port skew after the tree: the balancing step holds the 1,829 port registers within -33.7 / +43.5 ps of their
+  mean at SS with placement parasitics (top-10, trial script), against 107 ps between extremes after top-8's
+  tree; no hold buffer on an SRAM pin.
 - The top's hand-off views (`make views-top`) and the hand-off folder with read-back and manifest
   (`make handoff`), run on copies of top-4 and lane-9.
 - The project's own checks (`checks/`): scan shift, flat timing, Vt mix and leakage, floorplan figures; each
@@ -101,15 +104,14 @@ Closed:
 - CI (`.ci/run`, which calls `make ci`).
 
 Open (each miss also stands in `signoff/pending`):
-- The top's detailed routing on the changed floorplan (top-9), then recovery, the ECO, GDS and sign-off. Until
-  then the top's figures are top-4's.
-- Port skew: after top-8's tree the west and east port registers stand 107 ps apart at their extremes, more
-  than the 100 ps that the 50 ps bar about the mean allows.
-- The partial blockage over the crossing (top-9) has been judged through global routing only.
-- The top's sign-off misses of top-4, listed with their figures in `signoff/pending`: slew, timing, port skew
-  and clock slew, IR drop, shorts and routing rules, the tile's obstructions, and DRC at the crossing.
-- Flat timing of top-4 with lane-9: -178.9 ps of setup into `u_lane5` from the bus register, with 707 ps of
-  slew at the tile pin, where the tile's timing model reads -59.8 ps.
+- The top's sign-off (top-10): the SRAMs of bank 1 off the supply grid (fixed in `flow/rast_top/pdn.tcl`, not
+  built), setup -46.2 ps at SS after the ECO from slow clock wires of the tree's fifth level (cause measured, not
+  fixed), hold -5.6 ps at FF, hold -33.2 ps in shift from `rst_n` (waived in the shift constraints with its
+  reason, not yet re-run), and 51 pins over the slew limit, most on the unbuffered `test_mode` net (fixed in
+  `flow/rast_top/pre_resize.tcl`, judged at placement only).
+- Hold buffers: about 5,200 after the tree in top-10, 2,400 of their chains on scan inputs and 500 on the west
+  input register; the cap of 35% stays.
+- Flat timing, scan shift, Vt mix and floorplan figures on top-10's databases.
 - Release 1.0 and the Vt and leakage summary of a signed-off build.
 
 ## Layout of the repository
