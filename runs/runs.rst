@@ -203,6 +203,26 @@ says otherwise.
      - 15,346 after pass 0, 3,640 after pass 1, 0 after pass 6 (1 h 36 min)
      - 56,216 with macros (synthesis)
      - ``top9.rst``
+   * - clock trial
+     - ccbeb70 with the balancing step; placed top against tile views of lane-10's placement and tree
+     - clock tree and its repair, with and without the balancing (4 threads each)
+     - +10.0 (without), +4.9 (with), after repair
+     - 0
+     - +14.6 (without, 8,715 hold buffers), +11.5 (with, 5,100)
+     - not read
+     - not run
+     - not read
+     - ``clock_trial.rst``
+   * - top-10
+     - 8586ea3 (a174f80 top), lane-10 views; balanced tree, slew margin 20%
+     - GDS (final report stopped on the SRAM grid, GDS streamed by hand), sign-off (12 threads)
+     - -3.4 (placement); +5.9 (tree); +6.6 (global route); -72.9 (routed); -46.2 (ECO, sign-off)
+     - -16.2 (routed); -0.43 (sign-off)
+     - +12.7 (tree, 5,246 hold buffers); -7.1 (routed, FF); -5.6 (sign-off, FF)
+     - 0 after 5 extra passes
+     - 14,821 after pass 0, 3,261 after pass 1, 0 after pass 6 (1 h 28 min)
+     - 56,216 with macros (synthesis)
+     - ``top10.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.
 
