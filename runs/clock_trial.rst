@@ -138,3 +138,35 @@ Why the database of top_t0 holds 8,715 instances named ``hold*`` where its repai
 The balancing takes the SRAM write pins and most of the merge's output register off hold repair, but the west
 input register takes more buffers, since its leaves now arrive later against the port's budget at the mean. The
 scan inputs take about 2,200 buffers either way. Both are still open.
+
+Trials on top-10's placement
+============================
+
+After top-10 routed with -72.9 ps of setup from the tree's slow fifth-level wires (``top10.rst``), three more
+tree runs without repair read top-10's own ``3_place.odb`` with the lane-10 views (``build/top_t10``, 2 to 3
+threads, a trial script outside the flow that adds a count of slow tree nets and the port registers' arrivals):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree run
+     - tree nets whose buffer loads see more than 80 ps of slew (worst)
+     - port registers over 50 ps from their mean, after the tree
+     - after the balancing
+   * - as top-10
+     - 19 (255.2 ps)
+     - 17
+     - 0 (-33.7 / +43.5 ps)
+   * - ``repair_clock_nets -max_wire_length 60`` before the balancing
+     - 0 (68.1 ps)
+     - 2
+     - 2 (latest ``u_core_reset.stretch``, +51.6 ps)
+   * - the same, and the leaves after the 98th percentile fed from one level higher
+     - 0
+     - 2
+     - not read; the seven leaves that moved gained 1.5 to 2.8 ps
+
+Repeaters on the long tree wires take away the slow nets that routing made 40 ps slower than their estimate,
+but leave the latest port register just over the bar; feeding the late leaves from one level higher gains almost
+nothing, because their lateness is the branch's wire and not a stage. Neither change is in the flow. A balancing
+that also delays the early side less (a target below the latest) is the next thing to try.
