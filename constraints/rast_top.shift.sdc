@@ -48,11 +48,12 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 set_false_path -hold -from [get_ports rst_n] -to [get_cells u_core_reset.stage1*]
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells u_ring_reset.stage1*]
 set register_d_pins [get_pins -of_objects [all_registers] -filter "lib_pin_name == D"]
-# With test_mode high the raw pins reset the registers directly, through the synchronous reset logic at their D
-# inputs, which scan_en high deselects for the whole shift in the same way. Every register of the top is a scan
-# flop (scan_replace.tcl), so the hold arcs from the raw pins to D are waived too; run top-10 read -33.2 ps at FF
-# from rst_n to u_merge.in_flight[6]/D. Scan inputs keep their hold checks.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to $register_d_pins
+# With test_mode high the core reset pin resets the registers directly, through the synchronous reset logic at
+# their D inputs, which scan_en high deselects for the whole shift in the same way. Every register of the top is
+# a scan flop (scan_replace.tcl), so the hold arcs from rst_n to D are waived too; run top-10 read -33.2 ps at FF
+# from rst_n to u_merge.in_flight[6]/D. Scan inputs and the tiles' reset pins keep their hold checks. ring_rst_n
+# keeps its own, since it reaches only registers' D pins and sign-off wants some hold check on each timed port.
+set_false_path -hold -from [get_ports rst_n] -to $register_d_pins
 
 # ring to core
 # The requests enter two-flop synchronisers and the shadows are loaded only in a cycle qualified by the
