@@ -156,3 +156,37 @@ of bank 1 have no supply connection. The GDS was then streamed by hand from ``6_
 ``do-gds`` step (35 s). ``flow/rast_top/pdn.tcl`` now gives the SRAM grid M7 straps of its own at 2.7 um, joined
 to the M8 straps; rebuilt on top-10's tap-cell database, it draws three M7 straps of each rail over every SRAM
 (none over bank 1 before). Its connectivity is judged only by the next run's final report.
+
+Sign-off
+========
+
+``signoff run signoff/rast_top.toml -j 10 --out build/top_signoff`` on top-10 with lane-10's views took 70 minutes
+(16:00 to 17:10, drc 4,180 s of it)::
+
+  SIGNOFF FAIL rast_top (not signed off): 19 passed; failed: grid, routing, drc, clocks, exceptions, record;
+  open: macros, ir, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+  FAIL  clocks       fail pending/*: nothing fails under the pending row rast_top:clocks: remove the row
+  FAIL  routing      fail pending/*: nothing fails under the pending row rast_top:routing: remove the row
+  FAIL  drc          fail pending/*: nothing fails under the pending row rast_top:drc: remove the row
+  FAIL  grid         fail connected/VDD: 260 pins and shapes are cut off: u_input.gen_bank[1].gen_word[3].u_sram.u_macro/VDD, ...
+  OPEN  slack        fail setup/func/SS: -0.046176 ns, u_merge.visit[1][5]$_SDFF_PN0_/QN to u_lane6/head_pop[1]; 20 of 13418 endpoints miss
+                     fail hold/func/FF: -0.005554 ns, prim_data[292] to u_input.west_data[292]$_DFF_P_/D; 4 of 13415 endpoints miss
+                     fail hold/shift/FF: -0.033204 ns, rst_n to u_merge.in_flight[6]$_SDFF_PN0_/D; 9 of 13415 endpoints miss
+  OPEN  electrical   fail slew/func/SS: 51 pins over; worst _25506_/A 0.5677 ns (at most 0.32)
+  OPEN  lvs          fail opens: 2 of 37203 nets open: VDD (u_input.gen_bank[1].gen_word[0].u_sram.u_macro/VDD ...), VSS (...)
+  OPEN  ir           error drop/VDD: VDD is not in one piece; see the check grid
+  FAIL  exceptions   fail reasons: 1 of 26 exceptions have no reason ... rast_top.shift.sdc:57
+  FAIL  record       fail cell_area_um2: 4444.7, recorded as 4772.7 (within 95.5)
+
+So clock skew and slew, routing, DRC (on 249 of 1,242 windows, as the deck runs at a top) and LVS shorts pass
+on the top for the first time; the rows of top-4 for them were removed. What fails has three causes: the SRAM
+grid over bank 1 (grid, macros, lvs opens, ir), the slow tree wires (setup), and the unbuffered ``test_mode``
+net (electrical). The ``exceptions`` failure is the run's own: the shift constraints were edited while the run
+read them; a run of ``slack``, ``exceptions`` and ``constrained`` alone follows. ``record`` compares with top-4's
+recorded figures, since this run was not recorded.
+
+The hold miss in shift is a path that the scan enable deselects: with ``test_mode`` high, ``rst_n`` reaches the
+registers' D inputs through their reset logic. Its hold arcs from ``rst_n`` to D are now waived in
+``constraints/rast_top.shift.sdc`` with that reason (commit e773ca3). A first form that waived ``ring_rst_n``
+too left that port without any hold check, which the early sign-off run of CI refused (``port_hold``).

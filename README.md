@@ -28,14 +28,15 @@ checkout (commit 75c96ce, 2 h 16 min on 8 threads) and its sign-off run at commi
 The top was built once against those tile views (run top-10, commit 8586ea3, `runs/top10.rst`): placement,
 a clock tree balanced by the project's own post-tree step (`runs/clock_trial.rst`), global routing without
 overflow, and detailed routing that converged to no violation in seven passes (1 h 28 min on 12 threads), as
-top-9's did. It is not signed off. Its sign-off run (`build/top_signoff`) passes `clocks` (port skew and clock
-slew), `routing` and the shorts of `lvs`, and fails `grid`, `macros`, `ir` and the opens of `lvs` (the four SRAMs
-of bank 1 are off the supply grid), `slack` (setup -46.2 ps at SS on 20 endpoints after the ECO; hold -5.6 ps at
-FF and -33.2 ps in shift from `rst_n`), and `electrical` (51 pins over the slew limit at SS, most on the
-unbuffered `test_mode` net). The grid and `test_mode` causes have fixes in the flow, and the shift hold an
-exception with its reason, that no top run has built yet; the setup loss comes from long clock wires of the
-tree's fifth level, which the balancing does not yet treat. The `exceptions` check of that run failed on the
-shift constraints while they were being edited during the run, and is to be run again.
+top-9's did. It is not signed off. Its sign-off run (`build/top_signoff`, 70 minutes) passes `clocks` (port
+skew and clock slew), `routing`, `drc` and the shorts of `lvs` for the first time, and fails `grid`, `macros`,
+`ir` and the opens of `lvs` (the four SRAMs of bank 1 are off the supply grid), `slack` (setup -46.2 ps at SS on
+20 endpoints after the ECO; hold -5.6 ps at FF and -33.2 ps in shift from `rst_n`), and `electrical` (51 pins
+over the slew limit at SS, most on the unbuffered `test_mode` net). The grid and `test_mode` causes have fixes
+in the flow, and the shift hold an exception with its reason, that no top run has built yet; the setup loss
+comes from long clock wires of the tree's fifth level, which the balancing does not yet treat. The run's
+`exceptions` failure came from an edit of the shift constraints while it ran, and `record` from comparing with
+top-4's recorded figures.
 
 RTL freeze was declared at commit 1c56c9b: the tile is 105.03 um square and the top die 533.952 um by
 222.480 um. Two top-level changes followed at a174f80 for placed timing, and one in the tile at e835ae0 for the
