@@ -190,3 +190,19 @@ The hold miss in shift is a path that the scan enable deselects: with ``test_mod
 registers' D inputs through their reset logic. Its hold arcs from ``rst_n`` to D are now waived in
 ``constraints/rast_top.shift.sdc`` with that reason (commit e773ca3). A first form that waived ``ring_rst_n``
 too left that port without any hold check, which the early sign-off run of CI refused (``port_hold``).
+
+``signoff run signoff/rast_top.toml --only slack,exceptions,constrained --out build/top_signoff_shift`` on the
+same databases with the constraints of e773ca3 read setup -46.2 ps and hold -5.6 ps at FF in both modes, the same
+four ``west_data`` inputs; the shift miss from ``rst_n`` is gone.
+
+Project checks
+==============
+
+``make -k checks`` on lane-10's and top-10's final databases (16:00 onwards, beside the sign-off run):
+
+- Scan shift: both tile chains and all 21 top chains (39,129 flops) shift a pattern intact (icarus).
+- Flat timing (both netlists with their own SPEF, every driver annotated): setup -101.4 ps at SS, of which the
+  merge loop into ``u_lane0`` reads -80.2 ps (from ``u_lane1``'s ``head_end``) and the top's own paths -22.0 ps
+  (``u_dispatch.credit_count`` to an SRAM read enable); hold -15.4 ps at FF, the top's own -5.6 ps as in
+  sign-off. Sign-off's report lists only five paths a group, so whether it reads the credit_count path at the
+  same slack was not read. The check fails, as it must on these figures.
