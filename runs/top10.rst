@@ -206,3 +206,12 @@ Project checks
   (``u_dispatch.credit_count`` to an SRAM read enable); hold -15.4 ps at FF, the top's own -5.6 ps as in
   sign-off. Sign-off's report lists only five paths a group, so whether it reads the credit_count path at the
   same slack was not read. The check fails, as it must on these figures.
+- Vt mix and leakage (``make check-vt-top``): after recovery 80.0% RVT, 18.4% LVT, 1.6% SLVT; final 79.6% RVT and
+  1.8% SLVT, within the mix targets; leakage at SS 275.6 uW before recovery, 228.4 uW after, 236.0 uW final (the
+  top's own cells). The check fails on timing of the final database: setup -46.2 ps at SS and hold -5.6 ps at FF.
+  The tile's check (``make check-vt-lane``) passes.
+- Floorplan figures: the tile's utilization, outline and pins, and the top's outline ratio (2.4000) and channels
+  (9.960 to 9.978 um) pass.
+
+The ``exceptions`` and ``constrained`` checks of the slack-only sign-off run above pass (3 of 3 and 19 of 19) with
+the constraints of e773ca3, so the failure of the full run came from the edit during it.
