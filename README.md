@@ -66,7 +66,7 @@ and are estimates until the top is signed off.
 | top size | 21,437 standard cells, the plan corrected to the first synthesis (18,000 in the requirement) | 21,437 synthesized standard cells | top-4 |
 | top outline | west-east width 2.4 times the height | 533.952 x 222.480 um (2.400) | top-4 floorplan |
 | plain channels between tiles | at most 10 um | 9.96 to 9.98 um | top-4 floorplan |
-| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top 84.5% RVT, 1.3% SLVT | lane-9, top-4 routed (`make check-vt-lane`, `make check-vt-top`) |
+| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top 80.0% RVT, 1.6% SLVT (79.6% and 1.8% final) | lane-10, top-10 (`make check-vt-lane`, `make check-vt-top`) |
 | leakage recovery | a summary before and after, with timing | tile 0.272 to 0.216 mW at SS, setup +8.6 to +5.3 ps; top 1.306 to 1.259 mW at SS with tile and SRAM views, setup -72.9 ps before and after | lane-10; top-10 (flow's reports) |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (sign-off); top not measured | lane-9 |
 | routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M2 to M5; top on M2 to M7 (1,096,371 um at global route, no marker left) | lane-10; top-10 |
@@ -112,7 +112,9 @@ Open (each miss also stands in `signoff/pending`):
   `flow/rast_top/pre_resize.tcl`, judged at placement only).
 - Hold buffers: about 5,200 after the tree in top-10, 2,400 of their chains on scan inputs and 500 on the west
   input register; the cap of 35% stays.
-- Flat timing, scan shift, Vt mix and floorplan figures on top-10's databases.
+- Flat timing of top-10 with lane-10: setup -101.4 ps (the merge loop into `u_lane0` at -80.2 ps) and hold
+  -15.4 ps. Scan shift (21 chains) and the floorplan figures pass on top-10; its Vt check meets the mix targets
+  but fails on the final database's timing.
 - Release 1.0 and the Vt and leakage summary of a signed-off build.
 
 ## Layout of the repository
