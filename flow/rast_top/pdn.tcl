@@ -24,9 +24,14 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles: their M5 supply pins meet the M6 straps that cross them
+# Each tile draws about 22 mA through M5 pins 0.12 um wide, so with the core's M6 pairs 10.8 um apart the pins
+# themselves carried 11.2 of the 16.3 mV of drop at the worst tile (run top-11). The tile grid puts a pair of
+# its own between the core's pairs and joins it to the core's M7 straps.
 define_pdn_grid -name tiles -macro -cells rast_lane -voltage_domains CORE -halo {1.08 1.08 1.08 1.08} \
   -grid_over_boundary
+add_pdn_stripe -grid tiles -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 8.7
 add_pdn_connect -grid tiles -layers {M5 M6}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # srams: M4 rails under M5 and M6 straps of their own
 # The core's M5 straps, 5.4 um apart, crossed each sram of the outer bank once per rail, and the drop there reached
