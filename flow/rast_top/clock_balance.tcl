@@ -453,3 +453,135 @@ proc cb_hang_srams {clock sram_pins levels nearest lead master_name} {
   }
   cb_update
 }
+
+# Registers that start or end a path at a data port of the clock's interfaces, as clock-pin terminals.
+# Test and ring ports are left out: scan_en reaches every flop, and the ring has a clock of its own.
+proc cb_port_registers {inputs outputs} {
+  set found {}
+  foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
+    dict set found [get_full_name [$pin instance]] 1
+  }
+  foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only -flat] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} continue
+    dict set found [get_full_name $inst] 1
+  }
+  set registers {}
+  foreach name [dict keys $found] {
+    set inst [sta::find_instance $name]
+    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+    set pin [$inst find_pin CLK]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    lappend registers [sta::sta_to_db_pin $pin]
+  }
+  return $registers
+}
+
+proc cb_port_report {registers label} {
+  set times [lsort -real [lmap iterm $registers {cb_arrival $iterm}]]
+  set mean [cb_mean $times]
+  puts [format "clock balance: %s: %d port registers, arrival %.1f to %.1f ps, mean %.1f ps (%.1f/+%.1f)" $label \
+    [llength $times] [lindex $times 0] [lindex $times end] $mean [expr {[lindex $times 0] - $mean}] \
+    [expr {[lindex $times end] - $mean}]]
+  return $mean
+}
+
+# Port skew is judged against the port registers' own mean, and routing added up to 7 ps to the placement
+# estimate (run top-11: +46.3 ps placed, 53.5 ps routed against 50). Leaves whose port registers lie more than
+# margin ps after that mean take their driver's input from one level higher; leaves before it get one more stage.
+# A change that leaves the leaf further from the mean is undone.
+proc cb_balance_ports {clock inputs outputs margin} {
+  set registers [cb_port_registers $inputs $outputs]
+  if {[llength $registers] == 0} {
+    error "clock balance: no port registers of $clock"
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    cb_update
+    set mean [cb_port_report $registers "ports round $round"]
+    set members {}
+    foreach iterm $registers {
+      dict lappend members [[$iterm getNet] getName] $iterm
+    }
+    set changes {}
+    dict for {name iterms} $members {
+      set net [$::cb_block findNet $name]
+      set driver [cb_driver $net]
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+      set times [lsort -real [lmap iterm $iterms {cb_arrival $iterm}]]
+      set early [expr {[lindex $times 0] - $mean}]
+      set late [expr {[lindex $times end] - $mean}]
+      if {$late > $margin && $early > -$margin} {
+        set input [$driver findITerm A]
+        set parent_net [$input getNet]
+        set parent [cb_driver $parent_net]
+        if {$parent eq "NULL" || [$parent findITerm A] eq "NULL"} continue
+        set upper [[$parent findITerm A] getNet]
+        if {$upper eq "NULL" || [cb_driver $upper] eq "NULL"} continue
+        $input disconnect
+        $input connect $upper
+        lappend changes [list lift $driver $parent_net $iterms $late]
+      } elseif {$early < -$margin && $late < $margin} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        lassign [[$driver findITerm Y] getAvgXY] found x y
+        set out [cb_buffer $net [$driver getMaster] $x $y clock_balance_port]
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $out
+        }
+        lappend changes [list stage $net $out $iterms $early]
+      }
+    }
+    if {$changes eq ""} break
+    cb_update
+    set kept 0
+    set emptied {}
+    foreach change $changes {
+      lassign $change kind first second iterms before
+      set times [lsort -real [lmap iterm $iterms {cb_arrival $iterm}]]
+      set worst [expr {max(abs([lindex $times 0] - $mean), abs([lindex $times end] - $mean))}]
+      if {$worst < abs($before)} {
+        incr kept
+        if {$kind eq "lift"} {
+          lappend emptied $second
+        }
+        continue
+      }
+      if {$kind eq "lift"} {
+        set input [$first findITerm A]
+        $input disconnect
+        $input connect $second
+      } else {
+        set buffer [cb_driver $second]
+        foreach iterm [$second getITerms] {
+          if {![$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $first
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $second
+      }
+    }
+    # a stage above that now drives nothing goes
+    foreach parent_net [lsort -unique $emptied] {
+      set loads 0
+      foreach iterm [$parent_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy [cb_driver $parent_net]
+        odb::dbNet_destroy $parent_net
+      }
+    }
+    puts [format "clock balance: ports round %d: %d of %d leaves changed and kept" $round $kept [llength $changes]]
+  }
+  cb_update
+  cb_port_report $registers "after the ports"
+}
