@@ -39,28 +39,23 @@ if {$stage >= 4} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Inputs are timed at the slew that the view allows on its pins. Built at zero slew, the bus inputs' setup arcs
+# were 29 ps shorter than at 100 ps, and flat timing of top-11 read -65.3 ps on a bus input that saw 320 ps. The
+# fast view stays at zero slew, because a slower input makes the tile's hold arcs shorter.
+set pin_slew 100
+if {$view_corner ne "fast"} {
+  set_input_transition $pin_slew [all_inputs -no_clocks]
+}
+
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 write_timing_model -scene $view_corner -library_name ${design}_$view_corner -cell_name $design \
   $::env(RESULTS_DIR)/${design}_$view_corner.lib
 
 # The written view has no slew limit on its pins, so the level above left the nets into a tile unrepaired: at
-# the routed top-10, half of the tiles' input pins saw more than 228 ps and some 909 ps at SS, at the input
-# buffers behind them, whose own limit is 320 ps, and neither sign-off saw it. The view takes the standard
-# cells' default limit, read from the kit's buffer library, as its own.
-set kit_lib [lindex [lsearch -all -inline $::env(LIB_FILES) *INVBUF_RVT*] 0]
-if {$kit_lib eq ""} {
-  error "views: no buffer library of the kit in LIB_FILES"
-}
-set file [open $kit_lib rb]
-set kit_text [read $file]
-close $file
-if {[string match *.gz $kit_lib]} {
-  set kit_text [zlib gunzip $kit_text]
-}
-if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $kit_text -> limit]} {
-  error "views: no default_max_transition in $kit_lib"
-}
+# the routed top-10, half of the tiles' input pins saw more than 228 ps and some 909 ps at SS. The view carries
+# the slew at which its inputs were timed as its limit.
+set limit $pin_slew
 set view_file $::env(RESULTS_DIR)/${design}_$view_corner.lib
 set file [open $view_file]
 set text [read $file]
