@@ -77,10 +77,11 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/rast_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/rast_top/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
-# The west input register and the SRAM write pins take about 7,400 hold buffers, past the stock cap of 20% of
-# the instances.
-export REPAIR_BUFFER_PERCENT = 35
+# Routing took 20 ps of hold from the tiles' outputs into the merge's registers at FF (run top-11: +15.1 ps after
+# global-route repair, -4.7 ps routed), which the ECO's flavour swaps cannot give back.
+export HOLD_SLACK_MARGIN = 20
+# Run top-11 took 5,090 hold buffers, 13.9% of the instances, with the tree balanced.
+export REPAIR_BUFFER_PERCENT = 25
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/rast_top/pre_global_route.tcl
