@@ -486,8 +486,8 @@ proc cb_port_report {registers label} {
   return $mean
 }
 
-# Port skew is judged against the port registers' own mean, and routing added up to 7 ps to the placement
-# estimate (run top-11: +46.3 ps placed, 53.5 ps routed against 50). Leaves whose port registers lie more than
+# Port skew is judged against the port registers' own mean. In run top-11 the output registers at the east edge
+# were +33.2 ps from it after the tree and +53.5 ps routed, against 50. Leaves whose port registers lie more than
 # margin ps after that mean take their driver's input from one level higher; leaves before it get one more stage.
 # A change that leaves the leaf further from the mean is undone.
 proc cb_balance_ports {clock inputs outputs margin} {

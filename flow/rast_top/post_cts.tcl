@@ -68,7 +68,7 @@ cb_report clk "after the leaves"
 cb_balance_tiles clk BUFx8_ASAP7_75t_L $::env(LANE_SLOW_LIB) 17
 cb_hang_srams clk $::sram_clock_pins 5 50 30 BUFx12_ASAP7_75t_L
 cb_report clk "after the srams"
-cb_balance_ports clk {prim_valid* prim_data* quad_ready} {prim_ready quad_valid* quad_data*} 35
+cb_balance_ports clk {prim_valid* prim_data* quad_ready} {prim_ready quad_valid* quad_data*} 25
 
 # a trial of the balancing stops before repair
 if {![info exists ::clock_balance_trial]} {
