@@ -253,6 +253,46 @@ says otherwise.
      - 16 markers at 50% of pass 0
      - 8 delay buffers
      - ``eco_hold_trial.rst``
+   * - wire calibration
+     - 077f71a; routed top-11's extraction against its global-route estimate, 4,377 nets over 20 fF
+     - global route again on ``5_1_grt.odb`` (4 threads)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - extracted C 1.11 to 1.29 times the estimate, R of M5 to M7 1.07 to 1.15 times
+     - ``wire_calibration.rst``
+   * - grid trial
+     - 077f71a and 76d59ed grids on top-11's floorplan, tiles and SRAMs at sign-off's power
+     - static drop on ``VDD`` (2 threads each)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2.33% (top-11 grid), 1.07% (a second M6 pair over the tiles)
+     - ``grid_trial.rst``
+   * - port trial
+     - c92f28c hook (two rounds) on top-11's placement and lane-10's views
+     - clock tree and balancing, no repair (4 threads)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - port registers -40.1/+28.4 to -36.7/+25.2 ps about their mean
+     - ``port_trial.rst``
+   * - views at 100 ps
+     - 7dcfd5b views from lane-10's database
+     - slow, fast and typical views (2 threads)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - data inputs' setup constraints 29.0 ps longer at SS
+     - ``tile_pins.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.
 

@@ -75,5 +75,38 @@ as the limit of every tile pin. Placement repair of top-10's global placement wi
      - 0
 
 The repair added 986 instances (35,943 to 36,929), against 163 in top-10's own placement repair: about 820
-buffers for the tiles' nets. Run top-11 is the first build with these views. The view's input constraints stay
-at zero input slew; that weakness is listed in the README.
+buffers for the tiles' nets. Run top-11 is the first build with these views.
+
+The slew budget
+===============
+
+Flat timing of routed top-11 read -65.3 ps into ``u_lane6`` on a bus input that saw up to 320 ps, where sign-off
+through the view read no worse than -15.4 ps. The slow and typical views are now written with 100 ps of input
+transition on every data input, and carry 100 ps as their pin limit, so that the top is timed at no less slew
+than it delivers. The fast view keeps zero slew, because a slower input lengthens the tile's internal hold
+paths and so shortens its hold constraints. Setup constraints of lane-10's slow view, by input transition
+(written from the same database, 2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - input transition
+     - ``bus_data[118]`` setup (ps)
+     - ``head_pop[1]`` setup (ps)
+     - every data input, change from zero (median)
+   * - 0 ps (top-11)
+     - -123.5
+     - -126.2
+     - -
+   * - 100 ps (now)
+     - -94.4
+     - -114.2
+     - +29.0 ps
+   * - 150 ps
+     - -84.9
+     - -111.7
+     - +38.6 ps
+
+Every input gains almost the same amount (29.0 to 29.2 ps at 100 ps), since each enters the tile through a
+port buffer (``inputN``). The top must meet the longer constraints, and its repair must hold the nets into
+the tiles to 80 ps (100 ps less the slew margin of 20%). Run top-12 is the first build with these views.
