@@ -209,11 +209,12 @@ and the size and SHA-256 of every file.
        netlist
 
 The timing models were written with propagated clocks, a source latency of 0 and no driver on the inputs, so
-their arcs hold the block's own clock tree and the parent adds its driver and its wire to each pin. Every pin
-of a model carries the standard cells' slew limit of 320 ps (``default_max_transition``), so that the parent's
-repair and checks hold the slew at the block's first cells. The input constraints are single values at zero
-input slew: a slow pin makes the block's first cell slower than the model says (at 60 ps of input slew, 9 ps on
-the tile's ``head_pop[1]``), so a parent near its budget times the block flat as well. A parent
+their arcs hold the block's own clock tree and the parent adds its driver and its wire to each pin. The slow and
+typical models time every data input at 100 ps of input transition, and every pin of the three models carries
+100 ps as its limit (``default_max_transition``), so that the parent's repair holds the slew at the block's first
+cells to what the constraints assume. The input constraints are single values at that slew, and a faster pin
+does not earn the difference (29 ps on every data input between 0 and 100 ps). The fast model's constraints are
+at zero input slew, because a slower input shortens the block's hold constraints. A parent
 that budgets its paths from the interface tables must count from the block's mean register arrival, which is
 the parent's latency to ``clk`` plus the block's insertion delay, and not from the pin.
 

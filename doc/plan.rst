@@ -626,9 +626,19 @@ repair:
 - Each SRAM gets a buffer beside its clock pins, fed by a branch buffer at the driver of a tree net. The net
   is chosen among the five above the nearest leaf by timing each in place, for an arrival 30 ps ahead of the
   mean of the 50 nearest registers, which leaves the write pins' hold to the tree rather than to hold buffers.
+- The port registers (those that start or end a path at ``prim_*``, ``quad_*`` and the ready ports) are
+  balanced against their own mean, which is what the port skew limit measures. A leaf whose port registers
+  lie more than 25 ps after it takes its driver's input from one level higher, and a leaf more than 25 ps
+  before it gets one more stage, in three timed rounds. Routing moved the east output registers about 20 ps
+  later in run top-11, which the 25 ps leave room for.
 
 The tree is routed without non-default rules, because the incremental route after repair stopped on the
 double-spaced root ``clk_regs`` with a heap underflow (GRT-0183, run top-5).
+
+Repair before routing estimates wires with layer values scaled to the top's own extraction: 1.11 to 1.29 times
+the platform's capacitance on M2 to M7 and 1.07 to 1.15 times its resistance on M5 to M7. The top's long nets
+run on M6 and M7 beside neighbours for most of their length, and with the platform's values routing cost 78 ps
+of setup on the bus in run top-11.
 
 Port budgets count from the mean clock arrival at the registers. The budgets of every top and tile port are
 in *Kilcullen-RAST interface*. Flat timing of the whole top confirms the tile budgets.
@@ -1056,7 +1066,7 @@ is taken at 3 mW, 24 mW for the eight.
      - top regions
    * - M6
      - 0.288
-     - 10.8, and 2.7 over the SRAMs
+     - 10.8, with a second pair over each tile, and 2.7 over the SRAMs
      - everywhere
    * - M7
      - 0.544
@@ -1068,7 +1078,10 @@ is taken at 3 mW, 24 mW for the eight.
      - everywhere
 
 The SRAMs' M4 rails meet their own M5 straps, which stack through their own M6 straps to the M7 straps above.
-Run top-4 had only the top's M5 straps there, one pair over each SRAM of the outer bank. M8 and M9 carry no
+Run top-4 had only the top's M5 straps there, one pair over each SRAM of the outer bank. A tile draws about
+22 mA through M5 pins 0.12 um wide that meet the top only where an M6 pair crosses them, so the tiles' macro
+grid adds a pair of its own between the core's pairs: with one pair every 10.8 um, the last microns of M5 carried
+11 of the 16 mV of drop at the worst tile (run top-11). M8 and M9 carry no
 signals, and at a 12.5 um pitch they left 2.4% to 3.1% of drop over the tiles in run top-4.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add. The tile is
