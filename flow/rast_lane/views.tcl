@@ -22,18 +22,24 @@ if {$stage >= 6} {
   estimate_parasitics -placement
 }
 
-# The views are written with undriven inputs, because write_timing_model adds the driver into every arc, the
-# clock's too. The tile's constraints leave the driver out themselves, and the top's set it unconditionally,
-# so set_driving_cell does nothing while they are read.
+# The views are written with undriven inputs and unloaded outputs, because write_timing_model adds the driver
+# into every arc, the clock's too, and keeps the constraints' output load in every clock-to-output arc on top of
+# the load that the level above adds through the table (7.4 ps on the tile's head_data outputs at FF). The
+# tile's constraints leave the driver out themselves, and the top's set it unconditionally, so
+# set_driving_cell and set_load do nothing while they are read.
 set ::LANE_VIEWS 1
 if {$stage >= 4} {
   set ::clock_tree_built 1
 }
 rename set_driving_cell sdc_set_driving_cell
+rename set_load sdc_set_load
 proc set_driving_cell {args} {}
+proc set_load {args} {}
 read_sdc $::env(TIMING_SDC)
 rename set_driving_cell {}
+rename set_load {}
 rename sdc_set_driving_cell set_driving_cell
+rename sdc_set_load set_load
 if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
@@ -63,6 +69,63 @@ close $file
 if {![regsub {\n(  nom_voltage[^\n]*\n)} $text "\n\\1  default_max_transition : $limit;\n" text]} {
   error "views: no nom_voltage line in $view_file"
 }
+
+# write_timing_model fills each clock-to-output arc from the latest arrival, which the level above also uses for
+# hold. The fast view serves hold, so its arcs are brought down to the earliest arrival, measured at each output
+# in this session (9.1 ps on the tile's head_data[126], run top-11). Setup at the fast corner then reads those
+# paths early.
+if {$view_corner eq "fast"} {
+  # the view holds no derate, and the level above derates the arc as one cell
+  unset_timing_derate
+  set spreads {}
+  foreach port [get_ports -quiet * -filter "direction == output"] {
+    set name [get_full_name $port]
+    set spread {}
+    foreach edge {rise fall} {
+      set times {}
+      foreach min_max {max min} {
+        set ends [find_timing_paths -from [all_clocks] -${edge}_to $port -path_delay $min_max -group_path_count 1]
+        if {[llength $ends] == 0} break
+        lappend times [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+      }
+      if {[llength $times] < 2} break
+      lappend spread [expr {max(0.0, [lindex $times 0] - [lindex $times 1])}]
+    }
+    if {[llength $spread] == 2} {
+      dict set spreads $name $spread
+    }
+  }
+  set lines {}
+  set pin ""
+  set clocked 0
+  set table ""
+  set shifted 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^    pin\("([^"]+)"\)} $line -> pin]} {
+      set clocked 0
+    } elseif {[regexp {^      timing\(\)} $line]} {
+      set clocked 0
+      set table ""
+    } elseif {[regexp {timing_type : rising_edge;} $line]} {
+      set clocked 1
+    } elseif {[regexp {^        (cell_rise|cell_fall)\(} $line -> table]} {
+    } elseif {[regexp {^(\s*values\(")([^"]+)(".*)$} $line -> head values tail] && $clocked && $table ne ""
+        && [dict exists $spreads $pin]} {
+      set shift [lindex [dict get $spreads $pin] [expr {$table eq "cell_rise" ? 0 : 1}]]
+      set values [join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] - $shift}]}] ,]
+      set line "$head$values$tail"
+      set table ""
+      incr shifted
+    }
+    lappend lines $line
+  }
+  set text [join $lines "\n"]
+  if {$shifted == 0} {
+    error "views: no clock-to-output table brought to the earliest arrival in $view_file ([dict size $spreads] outputs measured)"
+  }
+  puts "views: $shifted clock-to-output tables of [dict size $spreads] outputs at the earliest arrival"
+}
+
 set file [open $view_file w]
 puts -nonewline $file $text
 close $file
