@@ -208,8 +208,11 @@ and the size and SHA-256 of every file.
      - the tile's LEF, three Liberty models, netlist, SPEF, flow constraints and GDS, for timing the top's
        netlist
 
-The timing models were written with propagated clocks, a source latency of 0 and no driver on the inputs, so
-their arcs hold the block's own clock tree and the parent adds its driver and its wire to each pin. The slow and
+The timing models were written with propagated clocks, a source latency of 0, no driver on the inputs and no
+load on the outputs, so their arcs hold the block's own clock tree and the parent adds its driver, its load and
+its wire to each pin. The fast model's clock-to-output arcs are the earliest arrival at each output, because
+the parent times hold with them (about 9 ps below the latest on the tile's outputs); the slow and typical
+models keep the latest. The slow and
 typical models time every data input at 100 ps of input transition, and every pin of the three models carries
 100 ps as its limit (``default_max_transition``), so that the parent's repair holds the slew at the block's first
 cells to what the constraints assume. The input constraints are single values at that slew, and a faster pin
