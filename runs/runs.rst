@@ -293,6 +293,26 @@ says otherwise.
      - -
      - data inputs' setup constraints 29.0 ps longer at SS
      - ``tile_pins.rst``
+   * - hold through views
+     - 077f71a; routed top-11, one hold path in the view-based and flat forms
+     - timing of one path, tile alone at FF (1 thread)
+     - -
+     - -
+     - -2.72 (view), -17.70 (flat), -18.8 (corrected arc)
+     - -
+     - -
+     - -
+     - ``hold_views.rst``
+   * - top-12 first start
+     - 5311cab, stopped for the views of e9014a0
+     - placement repair (12 threads)
+     - -38.7 (placement, ideal clocks)
+     - -11.60
+     - not read
+     - not read
+     - -
+     - -
+     - ``hold_views.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.
 
