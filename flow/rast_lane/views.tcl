@@ -70,6 +70,15 @@ if {![regsub {\n(  nom_voltage[^\n]*\n)} $text "\n\\1  default_max_transition : 
   error "views: no nom_voltage line in $view_file"
 }
 
+# The timer applies a library's default limit to output pins only, so run top-12 read 238 ps at a tile's bus
+# input without a violation. Every data input carries the limit itself.
+set inputs [regsub -all {(\n    pin\("[^"]+"\) \{\n      direction : input;\n)(?!      clock : true;)} $text \
+  "\\1      max_transition : $limit;\n" text]
+if {$inputs == 0} {
+  error "views: no data input found in $view_file"
+}
+puts "views: max_transition $limit on $inputs data inputs"
+
 # write_timing_model fills each clock-to-output arc from the latest arrival, which the level above also uses for
 # hold. The fast view serves hold, so its arcs are brought down to the earliest arrival, measured at each output
 # in this session (9.1 ps on the tile's head_data[126], run top-11). Setup at the fast corner then reads those
