@@ -122,12 +122,16 @@ Open (each miss also stands in `signoff/pending`):
   drop of 2.33% / 2.37% against 2% inside tile `u_lane1`. The project's flat timing fails too (setup -65.3 ps at
   SS, hold -17.7 ps at FF); scan shift passes through all 21 chains, and the Vt mix meets its targets (80.9% RVT,
   1.8% SLVT final) with the Vt check failing on the same setup and hold misses as sign-off.
-- The estimate that placement and global-route repair time against is optimistic for the long bus wires along
-  the spine (two nets read: 1.7 times the resistance, 1.6 times the capacitance once extracted); the setup loss
-  after routing and the slew misses come from there. A calibration over the top's long nets is the next step.
-- The tile's views time their inputs at zero slew (a weakness, `doc/integration.rst`): flat timing of top-11
-  reads -65.3 ps at SS into `u_lane6`'s input register on a bus bit, where sign-off through the view reads the
-  path met. Flat hold -17.7 ps at FF on the path that sign-off reads at -2.7 ps; that difference was not traced.
+- Run top-12 (commit e9014a0, `runs/top12.rst`) carries the fixes for top-11's misses: wire estimates scaled to
+  the top's own extraction (`runs/wire_calibration.rst`), a second M6 pair over each tile (drop at the tiles
+  2.33% to 1.07% in a floorplan trial, `runs/grid_trial.rst`), port registers balanced against their own mean
+  (-25.0/+29.9 ps after the tree), and tile views timed at 100 ps of input slew, without the tile's own output
+  load and with the fast view's clock-to-output arcs at the earliest arrival (`runs/tile_pins.rst`,
+  `runs/hold_views.rst`; the 15 ps between sign-off's and flat timing's hold on top-11 came from those two
+  view faults). Its global route reads setup -54.2 ps on the bus into `u_lane7`; its routing and sign-off were
+  not finished when these figures were written. The views' 100 ps limit reached only the tiles' outputs in
+  top-12, because the timer applies a library's default limit to output pins only; 78ecc9a puts it on every
+  data input.
 - The last hold repair on the routed top (`flow/rast_top/eco_hold.tcl`) is not a flow stage: its one trial was
   stopped in the router's first pass (`runs/eco_hold_trial.rst`).
 - Hold buffers: 5,090 after the tree in top-11 (13.9% of the placed instances), most on scan inputs; the cap of
