@@ -313,6 +313,16 @@ says otherwise.
      - -
      - -
      - ``hold_views.rst``
+   * - top-12
+     - e9014a0 (a174f80 top), lane-10 database with views at 100 ps of input slew; calibrated wires, port balancing, tile straps
+     - GDS, sign-off (12 threads; sign-off groups 10, whole run 12)
+     - -77.0 (placement); -28.8 (tree); -54.2 (global route); -7.0 (routed); -7.4 (ECO, sign-off)
+     - -0.72 (global route); -0.019 (routed); -0.020 (sign-off)
+     - +20.0 (tree, 5,858 hold buffers); -0.9 (routed, FF); -0.35 (sign-off, FF)
+     - 0
+     - 19,157 after pass 0, 5,442 after pass 1, 0 after pass 9 (1 h 24 min)
+     - 56,216 with macros (synthesis)
+     - ``top12.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.
 
