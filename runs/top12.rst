@@ -116,7 +116,7 @@ at global route and -71.66 ps routed in top-11. The global route's estimate is n
      - 1.347
      - 82.1% / 16.1% / 1.8%
 
-Recovery moved 4,754 LVT and SLVT cells to RVT in 8 minutes. The ECO's swaps found 5 cells and gained nothing.
+Recovery moved 4,754 LVT and SLVT cells to RVT in about 7 minutes. The ECO's swaps found 5 cells and gained nothing.
 The merge loop and the bus now meet setup (``u_lane6/head_pop[0]`` +5.2 ps, ``u_lane6/bus_data[78]`` +6.1 ps).
 The three misses left are the reset-gated outputs ``quad_valid[1]`` to ``quad_valid[3]`` (-7.05 to -5.60 ps):
 the path runs from ``u_core_reset.stage2``, clocked 75.7 ps after the port registers' mean, through four
@@ -157,8 +157,15 @@ signoff/rast_top.toml --only timing,layout -j 10``, 12 minutes, ``build/top12_pa
 balancing held it, with every other port register, within -25.0/+29.9 ps of the mean; in the routed tree its
 leaf buffer hangs behind three repeaters on a long wire (``wire33655``, ``wire33611``, ``wire33700``, 162 ps from
 the sixth level to the leaf at SS). The five slew misses are repeaters that repair after global routing left
-over the limit after its setup repair (four of them already listed at global route). The whole sign-off run
-follows below.
+over the limit after its setup repair (four of them already listed at global route). The whole run (``signoff run signoff/rast_top.toml -j 12 --record``, 06:55 to 07:45, ``build/top_signoff``),
+read with the pending list of 7c6f02a, gave the same figures and ended::
+
+  PASS  lvs          7 of 7 items passed, 1298 s
+  PASS  drc          3 of 3 items passed, 2995 s
+  SIGNOFF OPEN rast_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen,
+  antenna, rebuilt, faults, record
+
+It wrote top-12's figures to ``signoff.csv``.
 
 Project checks
 ==============

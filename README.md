@@ -27,16 +27,16 @@ checkout (commit 75c96ce, 2 h 16 min on 8 threads), and its sign-off at commit a
 
 The top was built at commit e9014a0 against the tile's views rewritten from lane-10's database (run top-12,
 `runs/top12.rst`; 4 h 18 min on 12 threads): global routing without overflow, detailed routing converged to no
-violation in ten passes, and the routed setup within 0.1 ps of the final figure, since repair now times wires
+violation in ten passes, and the routed setup within 0.4 ps of sign-off's figure, since repair now times wires
 with the top's own extracted layer values. The timing and layout groups of its sign-off pass `ir` (1.23% on
 VDD, 1.44% on VSS), `grid`, `macros`, `routing`, `placement`, `power`, `sdc`, `constrained` and `exceptions`,
 and miss on three checks: `slack` (setup -7.4 ps at SS on the reset-gated outputs `quad_valid[1]` to `[3]`,
 hold -0.35 ps at FF on one bit of the west input register), `clocks` (port skew 72.3 ps against 50, from the
 reset synchronizer `u_core_reset.stage2`, whose routed leaf sits behind a long repeated tree wire) and
 `electrical` (5 repeater pins over the 320 ps slew limit, worst 481 ps). The merge loop and the bus to the far
-tiles, top-11's setup misses, now meet setup. A whole sign-off run of top-12, with `drc` and `lvs`, was
-started with these figures on the pending list; its verdict is in `runs/top12.rst` if it finished before
-this commit, and otherwise it was not read.
+tiles, top-11's setup misses, now meet setup. The whole sign-off run of top-12 (`build/top_signoff`, 12
+threads, 50 min, `--record`) reads SIGNOFF OPEN, 26 checks passed, `drc` and `lvs` among them: every check that
+fails stands on the pending list with its figure.
 
 RTL freeze was declared at commit 1c56c9b: the tile is 105.03 um square and the top die 533.952 um by
 222.480 um. Two top-level changes followed at a174f80 for placed timing, and one in the tile at e835ae0 for the
@@ -68,7 +68,7 @@ and are estimates until the top is signed off.
 | plain channels between tiles | at most 10 um | 9.96 to 9.98 um | top-4 floorplan |
 | Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top 81.1% RVT, 17.1% LVT, 1.8% SLVT | lane-10, top-12 (`make check-vt-lane`, `make check-vt-top`) |
 | leakage recovery | a summary before and after, with timing | tile 0.272 to 0.216 mW at SS, setup +8.6 to +5.3 ps; top's own cells 477.5 to 316.1 uW at SS (`make check-vt-top`), setup -7.3 to -7.4 ps, hold at FF -0.3 ps before and after | lane-10; top-12 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (sign-off); top 1.23% on VDD and 1.44% on VSS (sign-off, timing and layout groups) | lane-10; top-12 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (sign-off); top 1.23% on VDD and 1.44% on VSS (sign-off) | lane-10; top-12 |
 | routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M2 to M5; top on M2 to M7 (1,174,071 um at global route, no marker left) | lane-10; top-12 |
 
 ## Closed and open
@@ -91,7 +91,7 @@ Closed:
 - The top's static drop: 1.23% on VDD and 1.44% on VSS (top-12), with a second M6 pair over each tile, where
   the tiles' own 0.12 um supply pins carried most of top-11's 2.37% (`runs/grid_trial.rst`).
 - The routed setup loss: repair times wires with layer values taken from the top's own extraction
-  (`runs/wire_calibration.rst`), and top-12's routed setup (-7.0 ps) is within 0.1 ps of its final figure,
+  (`runs/wire_calibration.rst`), and top-12's routed setup (-7.0 ps) is within 0.4 ps of its sign-off figure,
   against -71.7 ps routed in top-11. The merge loop and the bus to the far tiles meet setup.
 - Hold through the tile's views: the fast view's clock-to-output arcs are the earliest arrival and no view
   carries the tile's own output load, so sign-off's hold and flat timing's agree within 0.05 ps on top-12
