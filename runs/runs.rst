@@ -324,6 +324,27 @@ says otherwise.
      - 56,216 with macros (synthesis)
      - ``top12.rst``
 
+   * - lane-11
+     - c615d90, rebuilt from an empty build folder
+     - GDS, views, sign-off (8 threads; sign-off 6)
+     - +5.3 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc`` pass)
+     - as lane-10
+     - ``lane11.rst``
+   * - top-13
+     - bc195c3 (port reset copies), lane-11 views
+     - started, placement (12 threads)
+     - not read
+     - not read
+     - not read
+     - not read
+     - -
+     - -
+     - ``lane11.rst``
+
 The bench and mutant runs are recorded in ``bench_mutants.rst``.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level. It is written by

@@ -1,0 +1,24 @@
+=======
+lane-11
+=======
+
+The tile rebuilt from an empty build folder at commit c615d90 (``make final-lane`` then ``make views-lane``,
+8 threads, 11:21 to 14:00, 2 h 39 min with the three corner views), and signed off from that database at the
+same commit (``signoff run signoff/rast_lane.toml -j 6``, 14:15 to 14:44):
+
+.. code-block:: text
+
+   SIGNOFF PASS rast_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   setup_slack_ns=0.00528 hold_slack_ns=0.003682 timed_endpoints=18070 die_area_um2=11031
+   mutants: 2 of 2 items passed (survivors 4, 10 and 97 listed by the command)
+
+Setup (+5.3 ps) and hold (+3.7 ps) are lane-10's figures to the tenth of a picosecond: the tile's flow repeats
+at a fixed thread count. Its views now carry the 100 ps transition limit on every data input (commit 78ecc9a),
+the first database whose views do.
+
+Top RTL change at bc195c3: the port gates of ``prim_ready`` and ``quad_valid`` read registered copies of the
+core reset (``rast_port_reset``), one beside each gate, loaded from the synchronizer's next held value so each
+equals ``core_rst_n`` in every clock. The top's ``lock``, ``design``, ``bench`` and ``coverage`` checks pass on
+it (``signoff run signoff/rast_top.toml --only lock,design,bench,coverage``, 14:35 to 14:42); mutants were not
+rerun on it. Run top-13 (12 threads) started from that commit against lane-11's views at 15:16 and had not left
+placement when this record was written; it has no figures yet.

@@ -24,6 +24,12 @@ FIFO along the east edge.
 bench meets the throughput and latency targets. The lane tile is signed off: run lane-10 rebuilt it from the
 checkout (commit 75c96ce, 2 h 16 min on 8 threads), and its sign-off at commit a694c6d reads SIGNOFF PASS,
 27 checks passed, with +5.3 ps of setup at SS and +3.7 ps of hold at FF (4 threads, 42 min; `runs/lane10.rst`).
+Run lane-11 rebuilt it again from an empty build folder at commit c615d90 and its sign-off at that commit reads
+SIGNOFF PASS, 28 checks passed, with the same slacks (`runs/lane11.rst`).
+
+Commit bc195c3 moves the gates of `prim_ready` and `quad_valid` onto registered copies of the core reset beside
+the ports, the cause of top-12's setup and port skew misses below; the top's bench passes on it, and no top
+database has been built from it yet (top-13 started, no figures).
 
 The top was built at commit e9014a0 against the tile's views rewritten from lane-10's database (run top-12,
 `runs/top12.rst`; 4 h 18 min on 12 threads): global routing without overflow, detailed routing converged to no
