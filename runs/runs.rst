@@ -323,7 +323,6 @@ says otherwise.
      - 19,157 after pass 0, 5,442 after pass 1, 0 after pass 9 (1 h 24 min)
      - 56,216 with macros (synthesis)
      - ``top12.rst``
-
    * - lane-11
      - c615d90, rebuilt from an empty build folder
      - GDS, views, sign-off (8 threads; sign-off 6)
