@@ -20,5 +20,14 @@ Top RTL change at bc195c3: the port gates of ``prim_ready`` and ``quad_valid`` r
 core reset (``rast_port_reset``), one beside each gate, loaded from the synchronizer's next held value so each
 equals ``core_rst_n`` in every clock. The top's ``lock``, ``design``, ``bench`` and ``coverage`` checks pass on
 it (``signoff run signoff/rast_top.toml --only lock,design,bench,coverage``, 14:35 to 14:42); mutants were not
-rerun on it. Run top-13 (12 threads) started from that commit against lane-11's views at 15:16 and had not left
-placement when this record was written; it has no figures yet.
+rerun on it. Run top-13 (12 threads) started from that commit against lane-11's views at 15:16 and was stopped at 17:05,
+in the global routing stage's repair, to free the cores for the top's mutant run on the new RTL. Figures from
+its logs (``build/top``, not kept by the repository):
+
+- global placement 11 min 52 s, detailed placement 7 min 2 s;
+- clock tree 15 min 7 s: the port balancing hook reads 1,832 port registers at 631.8 to 680.1 ps, -24.2/+24.0
+  ps about the mean (top-12: -25.0/+29.9), with the reset copies among them in place of ``u_core_reset``;
+  repair after the tree ended at +10.1 ps of setup (top-12: -28.8 ps) and met hold at +20.0 ps with 2,961 hold
+  buffers (top-12: 5,858);
+- global routing: 1,164,802 um of wire; setup repair from the global routes ended at -12.2 ps, 347 endpoints,
+  worst on ``u_output.store_data[2][221]`` (top-12: -39.6 ps); the stage's hold repair was cut off.

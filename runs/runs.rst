@@ -335,10 +335,10 @@ says otherwise.
      - ``lane11.rst``
    * - top-13
      - bc195c3 (port reset copies), lane-11 views
-     - started, placement (12 threads)
+     - global route, stopped in its repair (12 threads)
+     - +10.1 (tree); -12.2 (global route repair)
      - not read
-     - not read
-     - not read
+     - +20.0 (tree, 2,961 hold buffers)
      - not read
      - -
      - -

@@ -29,7 +29,9 @@ SIGNOFF PASS, 28 checks passed, with the same slacks (`runs/lane11.rst`).
 
 Commit bc195c3 moves the gates of `prim_ready` and `quad_valid` onto registered copies of the core reset beside
 the ports, the cause of top-12's setup and port skew misses below; the top's bench passes on it, and no top
-database has been built from it yet (top-13 started, no figures).
+database has been finished from it: top-13 reached the tree with +10.1 ps of setup, hold met with 2,961
+buffers (top-12: 5,858) and port skew -24.2/+24.0 ps, and was stopped in global routing at -12.2 ps
+(`runs/lane11.rst`).
 
 The top was built at commit e9014a0 against the tile's views rewritten from lane-10's database (run top-12,
 `runs/top12.rst`; 4 h 18 min on 12 threads): global routing without overflow, detailed routing converged to no
