@@ -31,3 +31,8 @@ its logs (``build/top``, not kept by the repository):
   buffers (top-12: 5,858);
 - global routing: 1,164,802 um of wire; setup repair from the global routes ended at -12.2 ps, 347 endpoints,
   worst on ``u_output.store_data[2][221]`` (top-12: -39.6 ps); the stage's hold repair was cut off.
+
+The top's mutant run on bc195c3 (``signoff run signoff/rast_top.toml --only lock,design,mutants -j 14``, 17:05
+to 17:10) passes. One survivor is new and lies in the new code: ``rst_n`` inverted in the ``test_mode`` branch
+of an east reset copy (``rtl/rast_port_reset.sv``, line 18), since no bench run drives ``quad_valid`` with
+``test_mode`` high. It stands as a listed miss of the bench, for a test of the port gates in test mode.
