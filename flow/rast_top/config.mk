@@ -96,3 +96,5 @@ export RECOVER_SETUP_MARGIN = 5
 export RECOVER_HOLD_MARGIN = 8
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 3
+# the hold ECO's delay buffer: an RVT BUFx2, about 13 ps at FF on a short load
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R

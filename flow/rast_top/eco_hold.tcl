@@ -4,8 +4,8 @@
 # paths run from the port through two RVT buffers, and whose registers could not take RVT because their own
 # outputs have little setup slack. The buffer goes in where the register's data pin has setup slack to spare.
 # The stage copies its input unchanged when nothing misses.
-# Not yet a stage of the flow: its one trial, on top-10's ECO database, was stopped in the first pass of
-# detailed routing (runs/eco_hold_trial.rst). It runs through the flow's make run with ECO_HOLD_BUFFER set.
+# The stage between the ECO and the final report (make hold-top). Its one trial before that, on top-10's ECO
+# database at 3 threads, was stopped in the first pass of detailed routing (runs/eco_hold_trial.rst).
 source $::env(PROJECT_DIR)/flow/rast_lane/session.tcl
 
 set corners {slow fast}
@@ -106,7 +106,7 @@ foreach net [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
-source $::env(PROJECT_DIR)/flow/rast_top/post_global_route.tcl
+source $::env(PROJECT_DIR)/flow/rast_top/default_vias_off.tcl
 set route_args {}
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1

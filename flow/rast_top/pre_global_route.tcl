@@ -2,7 +2,7 @@
 # layer's capacity over every macro obstruction below it when that via is wider than 0.8 of its pitch. VIA67
 # (0.054 um on a 0.064 um pitch) makes M6 such a layer over all eight tiles, where no signal ever drops to M5.
 # Naming that same via as the default for every other layer keeps them as they were and leaves M6 at its real
-# track count. The names are removed again after the stage (post_global_route.tcl).
+# track count. The names are removed again after the stage (default_vias_off.tcl).
 set tech [ord::get_db_tech]
 foreach via [$tech getVias] {
   set level [[$via getBottomLayer] getRoutingLevel]
