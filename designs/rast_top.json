@@ -67,7 +67,8 @@
       "+test=contract",
       "+test=core_reset",
       "+test=ring",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

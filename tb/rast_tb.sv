@@ -124,6 +124,10 @@ module rast_tb;
 
   // run settings
   string test_name = "";
+  // vector files: the test's own, or another test's where a test reuses its vectors under other conditions
+  string case_name = "";
+  // test_mode high for the whole run: both resets come straight from their pins
+  bit bypass_run = 1'b0;
   logic [31:0] west_seed = 32'h1234_5678;
   logic [31:0] east_seed = 32'h9abc_def1;
   logic [31:0] ring_seed = 32'h2468_ace1;
@@ -380,8 +384,8 @@ module rast_tb;
     int run_start;
     int best_length;
 
-    in_path = {"tests/cases/", test_name, ".in.hex"};
-    out_path = {"tests/cases/", test_name, ".out.hex"};
+    in_path = {"tests/cases/", case_name, ".in.hex"};
+    out_path = {"tests/cases/", case_name, ".out.hex"};
     handle = $fopen(in_path, "r");
     if (handle == 0)
       fail({"cannot open ", in_path});
@@ -509,7 +513,17 @@ module rast_tb;
     if (plan_seed == 0)
       plan_seed = 1;
 
+    case_name = test_name;
     case (test_name)
+      // The quads vectors with test_mode held high from the first clock (scan_en low): the specification's
+      // test_mode bypasses both reset synchronizers and nothing else, so the ports are closed exactly while
+      // rst_n is low, and every quad slot must carry the same records as in func.
+      "test_mode": begin
+        quad_ready_mode = 0;
+        case_name = "quads";
+        bypass_run = 1'b1;
+        test_mode = 1'b1;
+      end
       "random": begin
         quad_ready_mode = 1;
         west_random = 1'b1;
@@ -721,14 +735,22 @@ module rast_tb;
 
     // The synchronized reset follows rst_n two edges late and, once asserted, stays for at least four clocks.
     // active: the core was in reset through the clock that ended at this edge. gated: it is in reset after it.
-    active = core_sync_reset;
-    if (!rst_at1 && !core_sync_reset)
-      core_stretch = 4;
-    core_sync_reset = !rst_at1 || core_stretch > 0;
-    if (core_stretch > 0)
-      core_stretch--;
-    gated = core_sync_reset;
-    grace = !active && (!rst_at0 || !rst_at1);
+    // With test_mode high the reset is rst_n itself, which changes only in the drive slot after this sample.
+    if (bypass_run) begin
+      active = !rst_at0;
+      core_sync_reset = !rst_at0;
+      gated = !rst_at0;
+      grace = 1'b0;
+    end else begin
+      active = core_sync_reset;
+      if (!rst_at1 && !core_sync_reset)
+        core_stretch = 4;
+      core_sync_reset = !rst_at1 || core_stretch > 0;
+      if (core_stretch > 0)
+        core_stretch--;
+      gated = core_sync_reset;
+      grace = !active && (!rst_at0 || !rst_at1);
+    end
     if (edge_count >= 3)
       monitor_armed = 1'b1;
 
@@ -842,13 +864,19 @@ module rast_tb;
     rrst_at1 = rrst_at0;
     rrst_at0 = ring_rst_n;
 
-    // the synchronized ring reset is stretched like the core reset, and a packet sampled while it holds is dropped
-    active = ring_sync_reset;
-    if (!rrst_at1 && !ring_sync_reset)
-      ring_stretch = 4;
-    ring_sync_reset = !rrst_at1 || ring_stretch > 0;
-    if (ring_stretch > 0)
-      ring_stretch--;
+    // the synchronized ring reset is stretched like the core reset, and a packet sampled while it holds is dropped;
+    // with test_mode high it is ring_rst_n itself
+    if (bypass_run) begin
+      active = !rrst_at0;
+      ring_sync_reset = !rrst_at0;
+    end else begin
+      active = ring_sync_reset;
+      if (!rrst_at1 && !ring_sync_reset)
+        ring_stretch = 4;
+      ring_sync_reset = !rrst_at1 || ring_stretch > 0;
+      if (ring_stretch > 0)
+        ring_stretch--;
+    end
     if (ring_edge_count >= 3)
       ring_armed = 1'b1;
 
