@@ -2,7 +2,7 @@
 Bench and mutants
 ==================
 
-The bench (eleven runs) was run with mutants three times. Each run is ``signoff run
+The bench (eleven runs, twelve from mutants-6) was run with mutants several times. Each run is ``signoff run
 signoff/rast_top.toml --only design,bench,mutants``. The draw follows each expression's text, so the mutants
 change when the RTL changes.
 
@@ -34,6 +34,11 @@ change when the RTL changes.
      - 28 of 30
      - 18 of 20
      - 13, 14, 90, 99
+   * - mutants-6
+     - RTL of bc195c3 (port reset copies), bench with the test_mode run
+     - 28 of 30
+     - 18 of 20
+     - 14, 15, 90, 99 (13 and 14 of mutants-4, renumbered)
 
 Mutants-1 showed gaps that the bench then closed. The masks run now commits every single-lane and two-lane
 mask, which reaches every entry of dispatch's lane table (survivor 8). The contract run adds thin slivers whose
@@ -71,3 +76,16 @@ control mutants. The survivors are 13, 14, 90 and 99, the same four as in mutant
 still hold. Coverage in the same run was 100% of lines (939 of 939) and 99.63% of branches. The one branch
 left is the ``test_mode`` side of the reset bypass in ``rast_reset_sync``, because the bench never enters test
 mode. The bench also applies no second reset pulse while a stretch runs.
+
+Mutants-6 (``signoff run signoff/rast_top.toml --only design,bench,mutants,coverage -j 6``, 2026-12-22, 311 s
+for the mutants) runs the RTL of bc195c3, in which registered copies of the core reset gate ``prim_ready`` and
+``quad_valid``, with the bench's twelfth run, ``test=test_mode``. That run sends the quads vectors with
+``test_mode`` high from the first clock, where the specification has both resets come straight from their pins:
+the monitor then takes the core and ring resets as the pins' levels, checks that the ports are closed in every
+clock with ``rst_n`` low, and compares every quad slot with the model. The top's mutant run on bc195c3 had one
+new survivor, ``rst_n`` inverted in the ``test_mode`` branch of the first east reset copy
+(``rtl/rast_port_reset.sv``, line 18); applied by hand to that copy's input in a scratch copy of the tree, it
+fails the new run at clock 134 (slot 1 carries the quad due in slot 0). In mutants-6 it is caught, and the
+four survivors are the four of mutants-4 and mutants-5, whose arguments above still hold. Coverage in the same
+run reached 100% of lines and 100% of branches, since the ``test_mode`` side of both reset bypasses is now
+entered. The bench now has twelve runs, the most that the design's JSON may list.
