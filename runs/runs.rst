@@ -343,6 +343,36 @@ says otherwise.
      - -
      - -
      - ``lane11.rst``
+   * - lane-12
+     - 5e11c06, rebuilt from an empty build folder on another machine
+     - GDS, views, sign-off (8 threads, 1 h 0 min; sign-off 3 threads at db5c571)
+     - +5.3 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc`` pass)
+     - as lane-10
+     - ``lane12.rst``
+   * - top-14
+     - db5c571 (port reset copies, slew hook after global routing, hold ECO stage), lane-12 views
+     - GDS, whole sign-off (12 threads, 2 h 32 min; sign-off 12 threads, 25 min)
+     - -88.6 (global route); -72.6 (routed); -45.5 (sign-off, merge loop)
+     - -0.074 (sign-off)
+     - +20.0 (tree, 2,961 hold buffers); -8.6 (routed, FF); +3.9 (sign-off, FF, after 4 ECO buffers)
+     - 0
+     - 14,508 after pass 0, 0 after pass 14 (48 min); sign-off ``drc`` pass
+     - 5,398.2 top cells (sign-off)
+     - ``top14.rst``
+   * - top-14 hook trial
+     - top-14's tree database, setup repair after the slew hook
+     - global route (3 threads)
+     - -28.6 (global route)
+     - not read
+     - -9.4 (global route, FF)
+     - 0
+     - -
+     - -
+     - ``top14.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.
 

@@ -13,38 +13,39 @@ The picture is the routed lane tile of run lane-7 (105.03 um square): the input 
 where the bus pins are, setup and the block test across the middle, and the quad queue along the east edge
 where the merge pins are.
 
-![rast_top routed, cells coloured by unit](runs/top12_units.png)
+![rast_top routed, cells coloured by unit](runs/top14_units.png)
 
-The routed top of run top-12 (533.952 x 222.480 um), with routing hidden and each unit's cells in a colour of
+The routed top of run top-14 (533.952 x 222.480 um), with routing hidden and each unit's cells in a colour of
 their own: the SRAM columns and the input unit in the west, the ring and counters in the channel between tile
 columns 0 and 1, the eight tiles in two rows about the spine, the merge in the centre column, and the output
 FIFO along the east edge.
 
 **The design is not signed off.** The specification, the model, the RTL and the bench are complete, and the
-bench meets the throughput and latency targets. The lane tile is signed off: run lane-10 rebuilt it from the
-checkout (commit 75c96ce, 2 h 16 min on 8 threads), and its sign-off at commit a694c6d reads SIGNOFF PASS,
-27 checks passed, with +5.3 ps of setup at SS and +3.7 ps of hold at FF (4 threads, 42 min; `runs/lane10.rst`).
-Run lane-11 rebuilt it again from an empty build folder at commit c615d90 and its sign-off at that commit reads
-SIGNOFF PASS, 28 checks passed, with the same slacks (`runs/lane11.rst`).
+bench meets the throughput and latency targets. The lane tile is signed off: run lane-12 rebuilt it from an
+empty build folder at commit 5e11c06 (1 h 0 min on 8 threads), and its sign-off at commit db5c571 reads
+SIGNOFF PASS, 28 checks passed, with +5.3 ps of setup at SS and +3.7 ps of hold at FF, the figures of lane-10
+and lane-11 (`runs/lane12.rst`).
 
-Commit bc195c3 moves the gates of `prim_ready` and `quad_valid` onto registered copies of the core reset beside
-the ports, the cause of top-12's setup and port skew misses below; the top's bench passes on it, and no top
-database has been finished from it: top-13 reached the tree with +10.1 ps of setup, hold met with 2,961
-buffers (top-12: 5,858) and port skew -24.2/+24.0 ps, and was stopped in global routing at -12.2 ps
-(`runs/lane11.rst`).
+The top was built at commit db5c571 against lane-12's views (run top-14, `runs/top14.rst`; 2 h 32 min on 12
+threads): global routing without overflow, detailed routing converged to no violation in fifteen passes, and a
+hold ECO stage that met hold with four buffers. Its whole sign-off at commit 7eb883b (`build/top_signoff`, 12
+threads, 25 min, `--record`) reads SIGNOFF FAIL, 25 checks passed, `drc`, `lvs`, `ir` (1.17% on VDD, 1.44% on
+VSS), `routing`, `macros` and `grid` among them, and hold met at +3.9 ps. It misses on:
 
-The top was built at commit e9014a0 against the tile's views rewritten from lane-10's database (run top-12,
-`runs/top12.rst`; 4 h 18 min on 12 threads): global routing without overflow, detailed routing converged to no
-violation in ten passes, and the routed setup within 0.4 ps of sign-off's figure, since repair now times wires
-with the top's own extracted layer values. The timing and layout groups of its sign-off pass `ir` (1.23% on
-VDD, 1.44% on VSS), `grid`, `macros`, `routing`, `placement`, `power`, `sdc`, `constrained` and `exceptions`,
-and miss on three checks: `slack` (setup -7.4 ps at SS on the reset-gated outputs `quad_valid[1]` to `[3]`,
-hold -0.35 ps at FF on one bit of the west input register), `clocks` (port skew 72.3 ps against 50, from the
-reset synchronizer `u_core_reset.stage2`, whose routed leaf sits behind a long repeated tree wire) and
-`electrical` (5 repeater pins over the 320 ps slew limit, worst 481 ps). The merge loop and the bus to the far
-tiles, top-11's setup misses, now meet setup. The whole sign-off run of top-12 (`build/top_signoff`, 12
-threads, 50 min, `--record`) reads SIGNOFF OPEN, 26 checks passed, `drc` and `lvs` among them: every check that
-fails stands on the pending list with its figure.
+- `slack`: setup -45.5 ps at SS on the merge loop into `u_lane6/head_pop[1]` (6 endpoints, all `head_pop`
+  inputs, TNS -0.074 ns). The slew repair after global routing, new in this run, buffered the tiles' bus and
+  merge inputs to their views' 100 ps limit and took setup from -36.9 to -88.6 ps at global route with nothing
+  after it; a trial with a setup repair after the slew repair reached -28.6 ps there, and the hook now does
+  that (not yet routed).
+- `crossings`: the port reset copies of commit bc195c3 load from the synchronizer's next held value, which
+  reads its first stage, so `u_core_reset.stage1` feeds five flops besides `stage2`. That is a defect of the
+  RTL change, still open; the copies do meet their purpose otherwise: top-12's `quad_valid` setup miss is gone
+  and port skew passes (45.5 ps against 50).
+- `electrical`: 7 pins over the 320 ps slew limit at SS, worst 364.5 ps.
+- `clocks`: every item passes; the check fails only because its pending row from top-12 still stood, and the
+  row is removed.
+
+Every check that fails stands on the pending list with its figure.
 
 RTL freeze was declared at commit 1c56c9b: the tile is 105.03 um square and the top die 533.952 um by
 222.480 um. Two top-level changes followed at a174f80 for placed timing, and one in the tile at e835ae0 for the
@@ -54,8 +55,9 @@ port, a register's function or a cycle count.
 ## Targets and results
 
 Figures come from the commit and run named in each row. Runs are listed in `runs/runs.rst`. Lane-10 was
-built at commit 75c96ce and signed off at 8586ea3 and again at fe84fb2 (figures equal to lane-9's, commit
-e835ae0), and signed off again at a694c6d; top-12 was built at commit e9014a0 (top RTL of a174f80). Top figures rest on tile views and the typical-only SRAM model
+built at commit 75c96ce and signed off at 8586ea3, fe84fb2 and a694c6d; lane-12 was built at 5e11c06 and signed
+off at db5c571 with the same figures; top-14 was built at commit db5c571 and signed off at 7eb883b. Top figures
+rest on tile views and the typical-only SRAM model
 and are estimates until the top is signed off.
 
 | target | specification | measured | run |
@@ -64,20 +66,20 @@ and are estimates until the top is signed off.
 | sustained quads, more than two quads each | at least 4.0 per clock | 4.000 | bench `test=quads`, a174f80 |
 | latency, input handshake to first quad, idle block | at most 18 clocks | 17 | bench `test=latency`, a174f80 |
 | single enabled lane | about 0.4 to 0.5 primitives per clock | 0.502 | bench `test=masks`, a174f80 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | a174f80 (`build/s3_mutants`) |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | a174f80 (`build/s3_mutants`) |
-| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -7.4 ps (sign-off, 3 reset-gated outputs, TNS -0.020 ns), -7.0 ps routed before the ECO | lane-10; top-12 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | RTL of bc195c3 with the bench of 9f28480 (mutants-6); top-14's sign-off at 7eb883b passes `mutants` |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | mutants-6 (`runs/bench_mutants.rst`) |
+| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -45.5 ps (sign-off, 6 merge loop inputs, TNS -0.074 ns), -72.6 ps routed before the ECO | lane-12; top-14 |
 | placed slack, both levels | at least -50 ps | tile -14.5 ps; top -0.4 ps, in flat timing with the routed tile -0.4 ps and the merge loop +21.1 ps | lane-7; top-4 |
-| hold at FF | at least 0 | tile +3.7 ps (sign-off); top -0.35 ps (sign-off, 1 endpoint, both modes) | lane-10; top-12 |
+| hold at FF | at least 0 | tile +3.7 ps (sign-off); top +3.9 ps (sign-off, both modes, after the hold ECO's 4 buffers) | lane-12; top-14 |
 | tile starting utilization | 58% | 57.7% | lane-7 floorplan |
 | tile size | 46,920 cells, the plan corrected to the first synthesis (26,000 in the requirement) | 47,118 cells, 6,396.9 um² final cell area, 105.03 um square | lane-10 |
 | top size | 21,437 standard cells, the plan corrected to the first synthesis (18,000 in the requirement) | 21,437 synthesized standard cells | top-4 |
 | top outline | west-east width 2.4 times the height | 533.952 x 222.480 um (2.400) | top-4 floorplan |
 | plain channels between tiles | at most 10 um | 9.96 to 9.98 um | top-4 floorplan |
-| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top 81.1% RVT, 17.1% LVT, 1.8% SLVT | lane-10, top-12 (`make check-vt-lane`, `make check-vt-top`) |
-| leakage recovery | a summary before and after, with timing | tile 0.272 to 0.216 mW at SS, setup +8.6 to +5.3 ps; top's own cells 477.5 to 316.1 uW at SS (`make check-vt-top`), setup -7.3 to -7.4 ps, hold at FF -0.3 ps before and after | lane-10; top-12 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (sign-off); top 1.23% on VDD and 1.44% on VSS (sign-off) | lane-10; top-12 |
-| routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M2 to M5; top on M2 to M7 (1,174,071 um at global route, no marker left) | lane-10; top-12 |
+| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top 81.7% RVT, 16.0% LVT, 2.3% SLVT | lane-12, top-14 (`make check-vt-lane`, `make check-vt-top`) |
+| leakage recovery | a summary before and after, with timing | tile 0.272 to 0.216 mW at SS, setup +8.6 to +5.3 ps; top's own cells 489.5 to 334.3 uW at SS (`make check-vt-top`), setup -72.6 to -72.4 ps, hold at FF -7.7 to -7.8 ps | lane-10; top-14 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (sign-off); top 1.17% on VDD and 1.44% on VSS (sign-off) | lane-10; top-14 |
+| routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M2 to M5; top on M2 to M7 (1,164,802 um at global route, 1,076,715 um routed, no marker left) | lane-10; top-14 |
 
 ## Closed and open
 
@@ -85,17 +87,23 @@ Closed:
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), integration notes (`doc/integration.rst`) and
   design review (`doc/design_review.rst`, DR-1 to DR-31).
 - Bit-exact Python model with hand-worked tests, and the generated bench vectors.
-- RTL of every unit at full size, and a self-checking bench of eleven runs that passes, with a four-state
+- RTL of every unit at full size, and a self-checking bench of twelve runs that passes, `test_mode` included, with a four-state
   simulation of the top and a bench of two engines on one ring. Mutants and coverage pass their bars.
 - RTL freeze, with the outlines above.
 - The tile, signed off: routed to GDS with leakage recovery, a last repair stage and hand-off views (LEF, slow,
   fast and typical Liberty, netlist, SPEF, SDC, GDS) built by `make`, and SIGNOFF PASS on lane-9
   (`runs/lane9.rst`) and again on lane-10, rebuilt from the checkout (`runs/lane10.rst`). Scan shift passed
   through both of its routed chains (lane-9).
-- The top's detailed routing on the changed floorplan: converged to no violation in top-9 to top-12
-  (`runs/top9.rst`, `runs/top10.rst`, `runs/top11.rst`, `runs/top12.rst`).
-- One build: top-12 was placed, routed and signed off against the views that the same commit wrote from the
-  tile's routed database (lane-10).
+- The top's detailed routing on the changed floorplan: converged to no violation in top-9 to top-14
+  (`runs/top9.rst`, `runs/top10.rst`, `runs/top11.rst`, `runs/top12.rst`, `runs/top14.rst`), with `drc` and
+  `lvs` passing in top-12's and top-14's sign-off.
+- One build: top-14 was placed, routed and signed off against the views that lane-12 wrote from the tile's
+  routed database, both from an empty build folder.
+- Port skew at the port registers (45.5 ps against 50 at SS in top-14's sign-off; top-12: 72.3 ps), and the
+  setup of the reset-gated `quad_valid` outputs (top-14's own top paths +826.9 ps in flat timing), by the
+  port reset copies of bc195c3; but see `crossings` below.
+- Hold at the top: the hold ECO is a stage of the flow (`make hold-top`) and met hold at FF with four buffers
+  on top-14 (+3.9 ps in sign-off).
 - The top's static drop: 1.23% on VDD and 1.44% on VSS (top-12), with a second M6 pair over each tile, where
   the tiles' own 0.12 um supply pins carried most of top-11's 2.37% (`runs/grid_trial.rst`).
 - The routed setup loss: repair times wires with layer values taken from the top's own extraction
@@ -124,25 +132,21 @@ Closed:
 - CI (`.ci/run`, which calls `make ci`).
 
 Open (each miss also stands in `signoff/pending`):
-- The top's sign-off (top-12, commit e9014a0): setup -7.4 ps at SS on the reset-gated outputs `quad_valid[1]`
-  to `[3]`, from `u_core_reset.stage2`, hold -0.35 ps at FF on `prim_data[299]` into the west input register,
-  port skew 72.3 ps against 50 on two port registers (the same `u_core_reset.stage2`, whose routed leaf hangs
-  behind three repeaters on a long tree wire), and 5 repeater pins over the 320 ps slew limit (worst 481 ps),
-  which repair after global routing left behind its setup repair. The setup and port skew misses share one
-  cause, the reset synchronizer's distance from the east port gates, which is still open; the ECO swaps flavours
-  for setup only, so the hold miss stays as routed.
-- Flat timing of top-12 fails: setup -46.8 ps at SS into `u_lane7`'s input register, where a bus bit reaches
-  the tile's first cell with a slew that the view's 100 ps limit did not bound, since the timer applies a
-  library's default limit to output pins only; commit 78ecc9a puts the limit on every data input, and no run
-  has used it yet. The merge loop reads -27.5 ps in flat timing (sign-off through the views: met). Hold -0.4 ps,
-  as sign-off.
-- Scan shift and the floorplan figures were not run on top-12 (top-11: scan shift passed through all 21
-  chains). The Vt mix meets its targets on top-12 (81.1% RVT, 1.8% SLVT after recovery), and the Vt check
-  fails on the setup and hold misses above.
-- The last hold repair on the routed top (`flow/rast_top/eco_hold.tcl`) is not a flow stage: its one trial was
-  stopped in the router's first pass (`runs/eco_hold_trial.rst`).
-- Hold buffers: 5,858 after the tree in top-12 with a 20 ps margin (the cap is back to 25%), and 1,381 more after
-  global routing.
+- The top's sign-off (top-14, built at db5c571): setup -45.5 ps at SS on six `head_pop` inputs of the merge
+  loop, and 7 pins over the 320 ps slew limit (worst 364.5 ps). The slew repair after global routing, new in
+  top-14, buffered the tiles' bus and merge inputs down to their views' 100 ps limit and repaired no setup after
+  it; the hook now repairs setup and hold after the slew repair (trial: -28.6 ps at global route against -88.6),
+  and no top has been routed with it.
+- `crossings` on the top: the port reset copies of bc195c3 load from the first stage of the core reset
+  synchronizer, which then feeds five flops besides its second stage. A copy that equals the held reset in
+  every clock cannot avoid that stage, so the change must be replaced: either the gates go back to the held
+  reset, with the synchronizer's clock leaf held with the port registers (top-12's misses came from its late
+  leaf), or the copies become a reset register one clock behind, which changes cycle counts of the interface.
+- Flat timing of top-14 fails: setup -67.1 ps at SS on the merge loop into `u_lane6` (sign-off through the
+  views: -45.5 ps); the bus into the far tiles no longer fails there. Hold +3.9 ps, as sign-off.
+- Scan shift of the top's 21 chains was started on top-14 and its figures are not in this commit (top-11:
+  passed). The Vt mix meets its targets on top-14 (81.7% RVT, 2.3% SLVT after recovery), and the Vt check fails
+  on the setup miss above; the floorplan figures pass on top-14.
 - Release 1.0 and the Vt and leakage summary of a signed-off build.
 
 ## Layout of the repository
