@@ -10,7 +10,6 @@
     "rtl/rast_lane.sv",
     "rtl/rast_sync.sv",
     "rtl/rast_reset_sync.sv",
-    "rtl/rast_port_reset.sv",
     "rtl/rast_sram_2p.sv",
     "rtl/rast_input.sv",
     "rtl/rast_dispatch.sv",

@@ -1,8 +1,6 @@
 module rast_input (
   input  logic         clk,
   input  logic         rst_n,
-  // the core reset's copy beside the west port, equal to rst_n in every clock
-  input  logic         port_rst_n,
   input  logic         commit_hold,
 
   input  logic [1:0]   prim_valid,
@@ -40,7 +38,7 @@ module rast_input (
   logic [511:0] register_data;
 
   // west port
-  assign prim_ready = ready_q & port_rst_n;
+  assign prim_ready = ready_q & rst_n;
   assign accept = prim_valid & {2{prim_ready}};
 
   always_ff @(posedge clk) begin

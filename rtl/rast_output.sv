@@ -1,8 +1,6 @@
 module rast_output (
   input  logic         clk,
   input  logic         rst_n,
-  // the core reset's copies beside the east port, one a bit, each equal to rst_n in every clock
-  input  logic [3:0]   port_rst_n,
 
   input  logic [3:0]   beat_valid,
   input  logic [255:0] beat_data,
@@ -36,7 +34,7 @@ module rast_output (
   logic         push_store;
 
   // the port is the head of the five beats, so quad_valid and quad_data come straight from flops.
-  assign quad_valid = port_valid & port_rst_n;
+  assign quad_valid = port_valid & {4{rst_n}};
   assign quad_data = port_data;
 
   assign port_busy = port_valid != 4'b0000;

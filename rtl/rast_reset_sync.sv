@@ -2,9 +2,7 @@ module rast_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_n_out,
-  // the next value of the held reset, for copies of it registered beside the ports (rast_port_reset)
-  output logic held_next_n
+  output logic rst_n_out
 );
 
   logic       stage1;
@@ -28,7 +26,6 @@ module rast_reset_sync (
   end
 
   assign held_n = stage2 & ~stretch;
-  assign held_next_n = stage1 & ~(~held_n & (history_n[1] | history_n[2] | history_n[3]));
 
   // scan controls reset straight from the pin
   assign rst_n_out = test_mode ? rst_n : held_n;

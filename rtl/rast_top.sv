@@ -35,9 +35,6 @@ module rast_top (
 );
 
   logic          core_rst_n;
-  logic          core_held_next_n;
-  logic          west_rst_n;
-  logic [3:0]    east_rst_n;
   logic          ring_core_rst_n;
 
   logic          commit_hold;
@@ -87,45 +84,20 @@ module rast_top (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_n),
-    .held_next_n (core_held_next_n)
+    .rst_n_out (core_rst_n)
   );
-
-  // copies of the core reset for the port gates, one for prim_ready and one for each quad_valid bit
-  rast_port_reset u_west_reset (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .held_next_n (core_held_next_n),
-    .rst_n_out   (west_rst_n)
-  );
-
-  for (genvar i = 0; i < 4; i++) begin : g_east_reset
-    rast_port_reset u_east_reset (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .test_mode   (test_mode),
-      .held_next_n (core_held_next_n),
-      .rst_n_out   (east_rst_n[i])
-    );
-  end
 
   rast_reset_sync u_ring_reset (
     .clk       (ring_clk),
     .rst_n     (ring_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (ring_core_rst_n),
-    // the ring's ports have no gate copies
-    /* verilator lint_off PINCONNECTEMPTY */
-    .held_next_n ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .rst_n_out (ring_core_rst_n)
   );
 
   // west port and input buffer
   rast_input u_input (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .port_rst_n     (west_rst_n),
     .commit_hold    (commit_hold),
     .prim_valid     (prim_valid),
     .prim_ready     (prim_ready),
@@ -361,7 +333,6 @@ module rast_top (
   rast_output u_output (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .port_rst_n  (east_rst_n),
     .beat_valid  (beat_valid),
     .beat_data   (beat_data),
     .beat_freed  (beat_freed),

@@ -130,6 +130,21 @@ Passed: ``lock``, ``placement``, ``size``, ``design``, ``structure``, ``grid``, 
   arrangement, whose setup and skew misses came from the synchronizer's late leaf clock), or each port copy
   becomes a reset register one clock behind, which changes the reset's cycle counts that the interface fixes.
 
+After top-14: the copies taken out
+==================================
+
+The review had already refused this form for the port gates (DR-27 in the design review): a register that
+equals the held reset in every clock must load from the first stage. The other form, a second synchronizer at
+each port, can assert a clock after the core's when ``rst_n`` falls close to an edge, and that port then
+accepts a beat while the logic behind it is in reset. A third stage shared by the core and the copies would
+keep the first stage to one load, but it moves the reset's assertion and release a clock later than the
+interface specifies. The commit after top-14 therefore reverts the RTL of bc195c3: both gates read the held
+reset again, as in top-12, whose sign-off passed ``crossings``. The bench's ``test_mode`` run stays. The bench
+passes 16 of 16 on it; its mutant run is in ``bench_mutants.rst``. Top-12's two misses at these gates, setup
+-7.4 ps on ``quad_valid`` and port skew 72.3 ps, came from ``u_core_reset.stage2``'s clock leaf, which routing
+left 72 ps after the port registers' mean; they are expected back until the tree holds that leaf with the port
+registers.
+
 The project's checks
 ====================
 

@@ -38,9 +38,13 @@ VSS), `routing`, `macros` and `grid` among them, and hold met at +3.9 ps. It mis
   after it; a trial with a setup repair after the slew repair reached -28.6 ps there, and the hook now does
   that (not yet routed).
 - `crossings`: the port reset copies of commit bc195c3 load from the synchronizer's next held value, which
-  reads its first stage, so `u_core_reset.stage1` feeds five flops besides `stage2`. That is a defect of the
-  RTL change, still open; the copies do meet their purpose otherwise: top-12's `quad_valid` setup miss is gone
-  and port skew passes (45.5 ps against 50).
+  reads its first stage, so `u_core_reset.stage1` feeds five flops besides `stage2`. The review had refused
+  that form (DR-27 in `doc/design_review.rst`), since the first stage may be metastable, and a copy that equals
+  the held reset in every clock cannot avoid it. The commit after top-14 takes the copies out again: both
+  gates read the held reset, as in top-12, whose sign-off passed `crossings`. In top-14 the copies had met
+  their purpose (top-12's `quad_valid` setup miss gone, port skew 45.5 ps against 50), so top-12's two misses
+  there, from the synchronizer's late clock leaf, are expected back until the tree holds that leaf with the
+  port registers; no top has been routed since.
 - `electrical`: 7 pins over the 320 ps slew limit at SS, worst 364.5 ps.
 - `clocks`: every item passes; the check fails only because its pending row from top-12 still stood, and the
   row is removed.
@@ -99,9 +103,6 @@ Closed:
   `lvs` passing in top-12's and top-14's sign-off.
 - One build: top-14 was placed, routed and signed off against the views that lane-12 wrote from the tile's
   routed database, both from an empty build folder.
-- Port skew at the port registers (45.5 ps against 50 at SS in top-14's sign-off; top-12: 72.3 ps), and the
-  setup of the reset-gated `quad_valid` outputs (top-14's own top paths +826.9 ps in flat timing), by the
-  port reset copies of bc195c3; but see `crossings` below.
 - Hold at the top: the hold ECO is a stage of the flow (`make hold-top`) and met hold at FF with four buffers
   on top-14 (+3.9 ps in sign-off).
 - The top's static drop: 1.23% on VDD and 1.44% on VSS (top-12), with a second M6 pair over each tile, where
@@ -137,11 +138,10 @@ Open (each miss also stands in `signoff/pending`):
   top-14, buffered the tiles' bus and merge inputs down to their views' 100 ps limit and repaired no setup after
   it; the hook now repairs setup and hold after the slew repair (trial: -28.6 ps at global route against -88.6),
   and no top has been routed with it.
-- `crossings` on the top: the port reset copies of bc195c3 load from the first stage of the core reset
-  synchronizer, which then feeds five flops besides its second stage. A copy that equals the held reset in
-  every clock cannot avoid that stage, so the change must be replaced: either the gates go back to the held
-  reset, with the synchronizer's clock leaf held with the port registers (top-12's misses came from its late
-  leaf), or the copies become a reset register one clock behind, which changes cycle counts of the interface.
+- The reset-gated ports: the copies of bc195c3 are taken out (they failed `crossings`, see above), so the
+  gates hang on the core reset synchronizer again, about 250 um from either port, and top-12's misses there
+  (setup -7.4 ps on `quad_valid`, port skew 72.3 ps, both from `u_core_reset.stage2`'s late leaf) are open
+  until the tree holds that leaf with the port registers.
 - Flat timing of top-14 fails: setup -67.1 ps at SS on the merge loop into `u_lane6` (sign-off through the
   views: -45.5 ps); the bus into the far tiles no longer fails there. Hold +3.9 ps, as sign-off.
 - Scan shift of the top's 21 chains was started on top-14 and its figures are not in this commit (top-11:
