@@ -156,6 +156,8 @@ The project's checks
 - Vt mix and leakage (``make check-vt-top``, ``build/checks/vt-top``): the mix passes (final 81.6% RVT, 2.3%
   SLVT; leakage at SS 489.5 uW before recovery, 334.3 after, 337.5 final); the check fails on the final
   database's setup (-45.5 ps at SS).
+- Scan shift (``make check-scan-top``, ``build/checks/scan-top``, 22:29 to 23:02): passes, every one of the
+  21 chains shifts its pattern intact from ``scan_in`` to ``scan_out``.
 - Floorplan figures (``make check-floorplan-figures``): pass (outline 2.4000, channels 9.978 um, spine
   9.960 um).
 - Tile: scan shift through both chains and the Vt check pass on lane-12 (``build/checks/scan-lane``,
