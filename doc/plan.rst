@@ -865,6 +865,17 @@ the wrong RTL bits. None of them changes a port, a register's function or a cycl
      - synthesis kept the unpacked array as a memory and dropped its constant bit 24, so that the flops of
        bits 25 to 46 carried names one bit low; the sign-off register check of run lane-7 then paired 66 flops,
        and 51 that follow from them, with the wrong RTL bits (117 of 4,521 registers)
+   * - ``rast_top``, ``rast_input``, ``rast_output``, ``rast_reset_sync`` (commit bc195c3)
+     - the port gates of ``prim_ready`` and ``quad_valid`` read registered copies of the core reset beside
+       each port, loaded from the synchronizer's next held value
+     - top-12's sign-off: setup -7.4 ps on ``quad_valid`` and port skew 72.3 ps, both from the
+       synchronizer's clock leaf 250 um from the ports
+   * - the same four (commit 6af5539)
+     - the copies taken out again; the gates read the held reset as before bc195c3
+     - top-14's sign-off failed ``crossings``: the copies load from the synchronizer's first stage, the form
+       that DR-27 of the design review had refused
+
+Neither of the last two changes a port, a register's function or a cycle count at the ports.
 
 Top outline
 -----------

@@ -40,7 +40,7 @@ VSS), `routing`, `macros` and `grid` among them, and hold met at +3.9 ps. It mis
 - `crossings`: the port reset copies of commit bc195c3 load from the synchronizer's next held value, which
   reads its first stage, so `u_core_reset.stage1` feeds five flops besides `stage2`. The review had refused
   that form (DR-27 in `doc/design_review.rst`), since the first stage may be metastable, and a copy that equals
-  the held reset in every clock cannot avoid it. The commit after top-14 takes the copies out again: both
+  the held reset in every clock cannot avoid it. Commit 6af5539 takes the copies out again: both
   gates read the held reset, as in top-12, whose sign-off passed `crossings`. In top-14 the copies had met
   their purpose (top-12's `quad_valid` setup miss gone, port skew 45.5 ps against 50), so top-12's two misses
   there, from the synchronizer's late clock leaf, are expected back until the tree holds that leaf with the
@@ -54,7 +54,9 @@ Every check that fails stands on the pending list with its figure.
 RTL freeze was declared at commit 1c56c9b: the tile is 105.03 um square and the top die 533.952 um by
 222.480 um. Two top-level changes followed at a174f80 for placed timing, and one in the tile at e835ae0 for the
 register check, each with its report (see the RTL freeze section of the specification). None of them changes a
-port, a register's function or a cycle count.
+port, a register's function or a cycle count. The port reset copies of bc195c3 and their removal at 6af5539
+followed, each with its report there; no routed top has been built from 6af5539 yet, so the top figures
+above come from the RTL of bc195c3.
 
 ## Targets and results
 
