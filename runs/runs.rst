@@ -373,6 +373,16 @@ says otherwise.
      - -
      - -
      - ``top14.rst``
+   * - top-15
+     - 3c104e0 (hook with setup and hold repair after the slew repair) on top-14's tree database (RTL of bc195c3)
+     - GDS, sign-off in part (12 threads, 2 h 14 min from global routing)
+     - -42.8 (global route); -14.2 (routed); +0.2 (sign-off)
+     - 0 (sign-off)
+     - +6.2 (global route); -6.0 (routed, FF); +3.2 (sign-off, FF, after 5 ECO buffers)
+     - 0
+     - 14,758 after pass 0, 0 after pass 8 (43 min)
+     - -
+     - ``top15.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.
 

@@ -35,8 +35,9 @@ VSS), `routing`, `macros` and `grid` among them, and hold met at +3.9 ps. It mis
 - `slack`: setup -45.5 ps at SS on the merge loop into `u_lane6/head_pop[1]` (6 endpoints, all `head_pop`
   inputs, TNS -0.074 ns). The slew repair after global routing, new in this run, buffered the tiles' bus and
   merge inputs to their views' 100 ps limit and took setup from -36.9 to -88.6 ps at global route with nothing
-  after it; a trial with a setup repair after the slew repair reached -28.6 ps there, and the hook now does
-  that (not yet routed).
+  after it. The hook now repairs setup and hold after the slew repair: run top-15, the stages from global
+  routing on top-14's tree database with that hook (RTL of bc195c3), reads setup +0.2 ps at SS and hold
+  +3.2 ps at FF in sign-off's `slack`, and passes `clocks` (`runs/top15.rst`; `electrical` still 8 pins over).
 - `crossings`: the port reset copies of commit bc195c3 load from the synchronizer's next held value, which
   reads its first stage, so `u_core_reset.stage1` feeds five flops besides `stage2`. The review had refused
   that form (DR-27 in `doc/design_review.rst`), since the first stage may be metastable, and a copy that equals
@@ -138,8 +139,8 @@ Open (each miss also stands in `signoff/pending`):
 - The top's sign-off (top-14, built at db5c571): setup -45.5 ps at SS on six `head_pop` inputs of the merge
   loop, and 7 pins over the 320 ps slew limit (worst 364.5 ps). The slew repair after global routing, new in
   top-14, buffered the tiles' bus and merge inputs down to their views' 100 ps limit and repaired no setup after
-  it; the hook now repairs setup and hold after the slew repair (trial: -28.6 ps at global route against -88.6),
-  and no top has been routed with it.
+  it; the hook now repairs setup and hold after the slew repair, and top-15 met setup (+0.2 ps) and hold with it
+  in sign-off's `slack` on the RTL of bc195c3, with 8 pins still over the slew limit (worst 357.8 ps).
 - The reset-gated ports: the copies of bc195c3 are taken out (they failed `crossings`, see above), so the
   gates hang on the core reset synchronizer again, about 250 um from either port, and top-12's misses there
   (setup -7.4 ps on `quad_valid`, port skew 72.3 ps, both from `u_core_reset.stage2`'s late leaf) are open
