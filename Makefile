@@ -146,23 +146,25 @@ $(TOP_RESULTS)/5_6_hold.odb: $(TOP_RESULTS)/5_5_eco.odb flow/rast_top/eco_hold.t
 
 # repeaters on the paths within the margin at SS put back on their wires' lines, or halfway along a long wire,
 # with the changed nets routed again; a copy of the hold ECO's database when none misses or the routed result
-# is worse.
+# is worse. Not part of final-top: on top-17 it read +5.0 ps at its own estimate and -30.9 ps once routed,
+# against -17.5 ps before it.
 setup-top: hold-top
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_7_setup.odb
 
-$(TOP_RESULTS)/5_7_setup.odb: $(TOP_RESULTS)/5_6_hold.odb flow/rast_top/eco_setup.tcl flow/rast_top/eco_common.tcl \
-		flow/rast_lane/session.tcl flow/rast_top/pre_global_route.tcl flow/rast_top/default_vias_off.tcl
+$(TOP_RESULTS)/5_7_setup.odb: $(TOP_RESULTS)/5_6_hold.odb flow/rast_top/eco_setup.tcl \
+		flow/rast_top/repeater_moves.tcl flow/rast_top/eco_common.tcl flow/rast_lane/session.tcl \
+		flow/rast_top/pre_global_route.tcl flow/rast_top/default_vias_off.tcl
 	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/rast_top/eco_setup.tcl RUN_LOG_NAME_STEM=5_7_setup
 
 # The mended database takes the place of the fill stage, which the platform leaves as a copy.
 # The sign-off configuration reads a committed copy of the bump feed points that the grid hook writes.
-final-top: setup-top
+final-top: hold-top
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.odb
 	tail -n +2 signoff/rast_top.power.toml | cmp - $(TOP_WORK)/power_sources.toml
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_7_setup.odb
-	cp $(TOP_RESULTS)/5_7_setup.odb $(TOP_RESULTS)/6_1_fill.odb
-	cp $(TOP_RESULTS)/5_7_setup.sdc $(TOP_RESULTS)/6_1_fill.sdc
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_6_hold.odb
+	cp $(TOP_RESULTS)/5_6_hold.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_6_hold.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	$(TOP) DONT_USE_CELLS='$(REPAIR_DONT_USE)' do-6_final.sdc do-6_report do-gds elapsed
 
 # The top hands off the constraints of both modes as written, and one SPEF, because the kit's extraction rules

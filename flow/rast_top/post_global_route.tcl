@@ -34,4 +34,56 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 grt_slew_counts "after the second setup and hold repair"
 
+# Repeaters on the paths within the setup margin at SS put back where their wires want them, and halfway
+# repeaters on long single-load nets (repeater_moves.tcl). Each round is kept only where global-route timing
+# says it gains, and detailed routing then routes every net with the rest. In run top-17 the repair above had
+# left such repeaters on the merge-loop paths into u_lane7, which missed by -17.5 ps at sign-off; the same moves
+# made by the setup ECO on the routed database read +5.0 ps at its estimate and -30.9 ps once their nets were
+# routed again among the finished wires.
+source $::env(PROJECT_DIR)/flow/rast_top/repeater_moves.tcl
+proc grt_moves_route {label} {
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repeater_moves.rpt
+  estimate_parasitics -global_routing
+  return [rm_state]
+}
+set grt_moved {}
+for {set round 0} {$round < 3} {incr round} {
+  set before [rm_state]
+  global_route -start_incremental
+  set edits [rm_apply [rm_candidates slow $::env(SETUP_SLACK_MARGIN) $grt_moved] \
+    "global route hook: round $round" ""]
+  set after [grt_moves_route "round $round"]
+  if {[llength $edits] == 0} {
+    puts "global route hook: round $round: no repeater to move"
+    break
+  }
+  rm_describe "global route hook: round $round: [expr {[llength $edits] / 2}] moves" $before $after
+  if {[rm_gains $before $after $::env(ECO_HOLD_MARGIN)]} {
+    foreach {inst location} $edits {
+      dict set grt_moved [$inst getName] $location
+    }
+    continue
+  }
+  puts "global route hook: round $round: moves undone"
+  global_route -start_incremental
+  rm_undo $edits
+  grt_moves_route "round $round undone"
+  break
+}
+set before [rm_state]
+global_route -start_incremental
+set added [rm_add_halfway [rm_long_nets slow $::env(SETUP_SLACK_MARGIN)] grt_halfway "global route hook" ""]
+set after [grt_moves_route halfway]
+if {[llength $added] > 0} {
+  rm_describe "global route hook: [expr {[llength $added] / 4}] halfway repeaters" $before $after
+  if {![rm_gains $before $after $::env(ECO_HOLD_MARGIN)]} {
+    puts "global route hook: halfway repeaters taken out again"
+    global_route -start_incremental
+    rm_remove_halfway $added
+    grt_moves_route "halfway undone"
+  }
+}
+grt_slew_counts "after the repeater moves"
+
 source $::env(PROJECT_DIR)/flow/rast_top/default_vias_off.tcl
