@@ -85,5 +85,6 @@ if {[llength $added] > 0} {
   }
 }
 grt_slew_counts "after the repeater moves"
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
 
 source $::env(PROJECT_DIR)/flow/rast_top/default_vias_off.tcl

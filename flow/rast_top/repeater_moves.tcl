@@ -1,7 +1,7 @@
 # Repeaters put back where their wires want them, on the paths within a margin of setup at SS. Shared by the
 # global-route hook (post_global_route.tcl), which times the moves on global-route parasitics, and the setup ECO
 # (eco_setup.tcl), which times them on the routed database's extraction. The caller keeps a round of edits only
-# where its own timing says they gain, and undoes them otherwise.
+# where its own timing says they gain (rm_gains), and undoes them otherwise.
 # In run top-17 the merge-loop misses into u_lane7 spent their time on wire: a repeater that repair had put
 # 38 um down the channel beside u_lane7, off the line from its driver to the tile's pin, and BUFx10 repeaters
 # 43 um from the OAI21x1 gates that drove them (81 ps in such a gate at 204 ps of slew).
@@ -219,11 +219,14 @@ proc rm_state {} {
   return [list [sta::worst_slack_scene $slow max] [sta::total_negative_slack_scene_cmd $slow max] \
     [sta::worst_slack_scene $fast min]]
 }
-# whether an edit from before to after is kept: setup and TNS at SS gain, hold at FF keeps margin (ps)
+# Whether an edit from before to after is kept: the total negative slack at SS gains, the worst setup slack
+# there does not lose, and hold at FF keeps its margin (ps). The worst path may lie elsewhere: at global route
+# in top-17's tree database it was the bus to the far tiles (-68.05 ps), which the moves on the merge loop left
+# as it was while they took 27 ps off the total, and a test that asked the worst path to gain undid them.
 proc rm_gains {before after hold_margin} {
   lassign $before wns tns hold
   lassign $after new_wns new_tns new_hold
-  return [expr {$new_wns > $wns && $new_tns > $tns && $new_hold >= min($hold, $hold_margin * 1e-12)}]
+  return [expr {$new_tns > $tns && $new_wns >= $wns && $new_hold >= min($hold, $hold_margin * 1e-12)}]
 }
 proc rm_describe {label before after} {
   lassign $before wns tns hold
