@@ -146,8 +146,8 @@ $(TOP_RESULTS)/5_6_hold.odb: $(TOP_RESULTS)/5_5_eco.odb flow/rast_top/eco_hold.t
 
 # repeaters on the paths within the margin at SS put back on their wires' lines, or halfway along a long wire,
 # with the changed nets routed again; a copy of the hold ECO's database when none misses or the routed result
-# is worse. Not part of final-top: on top-17 it read +5.0 ps at its own estimate and -30.9 ps once routed,
-# against -17.5 ps before it.
+# is worse (on top-17 it read +5.0 ps at its own estimate and -30.9 ps once routed, against -17.5 ps before it,
+# and gave its input).
 setup-top: hold-top
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_7_setup.odb
 
@@ -158,13 +158,13 @@ $(TOP_RESULTS)/5_7_setup.odb: $(TOP_RESULTS)/5_6_hold.odb flow/rast_top/eco_setu
 
 # The mended database takes the place of the fill stage, which the platform leaves as a copy.
 # The sign-off configuration reads a committed copy of the bump feed points that the grid hook writes.
-final-top: hold-top
+final-top: setup-top
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.odb
 	tail -n +2 signoff/rast_top.power.toml | cmp - $(TOP_WORK)/power_sources.toml
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_6_hold.odb
-	cp $(TOP_RESULTS)/5_6_hold.odb $(TOP_RESULTS)/6_1_fill.odb
-	cp $(TOP_RESULTS)/5_6_hold.sdc $(TOP_RESULTS)/6_1_fill.sdc
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_7_setup.odb
+	cp $(TOP_RESULTS)/5_7_setup.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_7_setup.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	$(TOP) DONT_USE_CELLS='$(REPAIR_DONT_USE)' do-6_final.sdc do-6_report do-gds elapsed
 
 # The top hands off the constraints of both modes as written, and one SPEF, because the kit's extraction rules

@@ -10,9 +10,9 @@
 # stage gives its input instead and keeps its own result as 5_7_setup_rejected.odb.
 # On top-17 the rules moved seven repeaters and added one (-17.5 to +5.0 ps at the estimate), but the routed
 # result read -30.9 ps: the moved repeaters' long nets were routed again among the finished wires of the spine,
-# where place22455's 120 um to the moved wire43077 came out at 113.6 ps (46.4 ps of wire before). The stage is
-# therefore not part of make final-top; the same rules run in the global-route hook, where every net is still
-# routed afterwards.
+# where place22455's 120 um to the moved wire43077 came out at 113.6 ps (46.4 ps of wire before), and the stage
+# gave its input. The same rules now run in the global-route hook, where every net is still routed afterwards,
+# and this stage takes what they leave.
 source $::env(PROJECT_DIR)/flow/rast_lane/session.tcl
 source $::env(PROJECT_DIR)/flow/rast_top/repeater_moves.tcl
 
