@@ -93,8 +93,10 @@ views-lane:
 		cp $(LANE_RESULTS)/6_final.gds $(LANE_WORK)/rast_lane.gds; \
 	fi
 
+SIGNOFF_JOBS = $(NUM_CORES)
+
 signoff-lane:
-	signoff run signoff/rast_lane.toml -j $(NUM_CORES) --out build/lane_signoff
+	signoff run signoff/rast_lane.toml -j $(SIGNOFF_JOBS) --out build/lane_signoff
 
 # top level
 synth-top:
@@ -177,19 +179,27 @@ views-top:
 	cp constraints/rast_top.func.sdc constraints/rast_top.shift.sdc $(TOP_WORK)/
 
 signoff-top:
-	signoff run signoff/rast_top.toml -j $(NUM_CORES) --out build/top_signoff
+	signoff run signoff/rast_top.toml -j $(SIGNOFF_JOBS) --out build/top_signoff
 
-# Every level from the checkout to GDS, then the sign-off command and the project's own checks. A level that
-# fails sign-off does not stop the rest, and the target fails at the end.
+# Every level from the checkout to GDS, then the sign-off command and the project's own checks. The tile's
+# sign-off (3 jobs) runs beside the top's build, and the top's sign-off (8 jobs) beside the checks; their output
+# goes to build/signoff_lane.log and build/signoff_top.log. A level that fails sign-off does not stop the rest,
+# and the target fails at the end.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final-lane
 	$(MAKE) --no-print-directory views-lane
-	$(MAKE) --no-print-directory final-top
 	status=0; \
-	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-lane SIGNOFF_JOBS=3 > build/signoff_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory final-top; top=$$?; \
+	wait $$lane || status=1; \
+	tail -n 40 build/signoff_lane.log; \
+	test $$top -eq 0 || exit 1; \
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_JOBS=8 > build/signoff_top.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory -k checks xcheck ring-chain || status=1; \
+	wait $$top || status=1; \
+	tail -n 40 build/signoff_top.log; \
+	echo "signoff: exit $$status"; \
 	exit $$status
 
 # hand-off
