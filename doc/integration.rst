@@ -129,10 +129,10 @@ Power
 =====
 
 The block has one domain with the supplies ``VDD`` and ``VSS``, 0.70 V at the typical corner. The parent
-connects them on M9 at bump sites, one rail every 50 um each way and the other offset by half a pitch. In run
-top-4 the sites were 55 for ``VDD`` (11 columns by 5 rows) and 40 for ``VSS`` (10 by 4), each fed at three
-points on its rail's M9 strap under a 16 um pad, as the sign-off power configuration lists them. The top's
-grid below is that of run top-4.
+connects them on M9 at bump sites, one rail every 50 um each way and the other offset by half a pitch to the
+north, so that both rails have a column of sites 12.5 um from the west edge, beside the SRAMs. The sites are 55
+for ``VDD`` (11 columns by 5 rows) and 44 for ``VSS`` (11 by 4), each fed at nine points on its rail's M9
+straps under a 16 um pad, as the sign-off power configuration lists them.
 
 .. list-table::
    :header-rows: 1
@@ -147,13 +147,15 @@ grid below is that of run top-4.
      - M5
    * - top
      - M1 and M2, 0.54 um pitch
-     - M5 at 5.4 um, M6 and M7 at 10.8 um, M8 and M9 at 12.5 um (1.6 um wide)
+     - M5 at 5.4 um, M6 and M7 at 10.8 um with a second M6 pair over each tile, M8 and M9 at 6.25 um
+       (1.6 um wide)
      - M1 to M9 in the abstract LEF, bumps on M9
 
 The top reaches each tile's M5 supply pins from the M6 straps that cross it, and the SRAMs' M4 rails through a
-macro grid. The static drop limit is 3% per rail from the bump sites to the cells, shared between
-the levels because their drops add: 1% (7 mV) for the tile and 2% (14 mV) for the top. The tile reads 0.35%
-on ``VDD`` (run lane-9). Each SRAM is taken at 3 mW.
+macro grid of M5 to M7 straps at 1.08 and 2.7 um. The static drop limit is 3% per rail from the bump sites to
+the cells, shared between the levels because their drops add: 1% (7 mV) for the tile and 2% (14 mV) for the
+top. The tile reads 0.35% (run lane-10) and the top 1.21% on VDD and 1.44% on VSS (run top-17), both at
+sign-off. Each SRAM is taken at 3 mW.
 
 Layers
 ======

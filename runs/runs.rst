@@ -395,6 +395,28 @@ says otherwise.
      - 18,923 after pass 0, 0 after pass 9 (46 min)
      - -
      - ``top17.rst``
+   * - top-18a
+     - df150f2 (repeater moves in the global-route hook, kept where the worst path gains) on top-17's tree
+       database
+     - global routing, stopped at the end of the hook (12 threads, 43 min)
+     - -68.05 (global route; the moves undone)
+     - -0.433 (global route)
+     - not read
+     - 0
+     - -
+     - -
+     - ``top18.rst``
+   * - top-18
+     - 5135dc4 and 7d70855 (repeater moves kept where the total gains and the worst does not lose; setup ECO
+       that gives its input where its routed result is worse) on top-17's tree database
+     - GDS (12 threads, 2 h 20 min from the tree database); sign-off lost with the machine
+     - -63.83 (global route); -20.46 (routed); -2.33 (after the ECOs, flow's report)
+     - -0.002 (after the ECOs)
+     - -7.87 (routed, FF); +3.57 (after 9 ECO buffers, FF)
+     - 0
+     - 18,829 after pass 0, 0 after pass 8 (37 min)
+     - -
+     - ``top18.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.
 

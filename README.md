@@ -13,9 +13,9 @@ The picture is the routed lane tile of run lane-7 (105.03 um square): the input 
 where the bus pins are, setup and the block test across the middle, and the quad queue along the east edge
 where the merge pins are.
 
-![rast_top routed, cells coloured by unit](runs/top17_units.png)
+![rast_top routed, cells coloured by unit](runs/top18_units.png)
 
-The routed top of run top-17 (533.952 x 222.480 um), with routing hidden and each unit's cells in a colour of
+The routed top of run top-18 (533.952 x 222.480 um), with routing hidden and each unit's cells in a colour of
 their own: the SRAM columns and the input unit in the west, the ring and counters in the channel between tile
 columns 0 and 1, the eight tiles in two rows about the spine, the merge in the centre column, and the output
 FIFO along the east edge.
@@ -23,26 +23,21 @@ FIFO along the east edge.
 **The design is not signed off.** The specification, the model, the RTL and the bench are complete, and the
 bench meets the throughput and latency targets. The lane tile is signed off: run lane-12 rebuilt it from an
 empty build folder at commit 5e11c06 (1 h 0 min on 8 threads), and its sign-off reads SIGNOFF PASS with +5.3 ps
-of setup at SS and +3.7 ps of hold at FF, at commit db5c571 (28 checks passed) and again at 7c980c6 (27 passed;
+of setup at SS and +3.7 ps of hold at FF, at db5c571, 7c980c6 and again at 5135dc4 (27 checks passed,
 `runs/lane12.rst`).
 
-The tile's timing views now carry the tile's own derates in their setup and hold arcs, which
-`write_timing_model` leaves out: every top before top-17 was built and signed off through check arcs that were
-short by up to 32.6 ps at SS (`runs/view_derates.rst`). Run top-17 (`runs/top17.rst`) is the first top built on
-the changed views, from the RTL of 6af5539 with lane-12's tile, at commit 7c980c6 (12 threads from an empty top
-folder): global routing without overflow, detailed routing converged to no violation in ten passes, and the
-slew and hold ECO stage, which met hold with 11 buffers. Its whole sign-off at commit dd0a0e4
-(`build/top_signoff`, 9 threads, `--record`) reads SIGNOFF FAIL, 26 checks passed (31 min). Every check but
-`slack` passes, `clocks` (the core reset synchronizer now on a clock chain of its own), `electrical` (the
-ECO's slew repair), `crossings` (the port reset copies gone), `drc`, `lvs`, `ir` (1.21% on VDD, 1.44% on VSS)
-and `routing` among them; `crossings` and `electrical` fail only on their pending rows, which are now removed.
-It misses on:
+Run top-18 (`runs/top18.rst`) is top-17's tree database routed again with repeater moves in the global-route
+hook (`flow/rast_top/repeater_moves.tcl`), built at commits 5135dc4 and 7d70855 on 12 threads (2 h 20 min from
+the tree database). Top-17's miss into `u_lane7` (-17.5 ps) spent its time on wire: repeaters off the line from
+their drivers to the tile's pin, and weak gates driving them over 40 um. Top-18 routed without overflow and
+converged in nine passes, and reads -20.5 ps routed and -2.33 ps after the ECOs, against -27.3 and -17.5 ps
+on top-17. Its sign-off run was started at 7d70855 and did not end: the machine was shut down and
+the databases were lost with it, so both levels are being built again from the checkout.
 
-- `slack`: setup -17.5 ps at SS on four merge-loop inputs of `u_lane7` (`head_pop[1]` to `[4]`, TNS
-  -0.033 ns), from `u_lane1/head_end[1]`, on paths whose cells are SLVT already. Hold is met (+4.8 ps at FF).
-  Flat timing of the same databases reads -8.6 ps there, so the changed views now lie on the safe side.
-  The setup ECO stage (`make setup-top`, new) took the worst to -12.3 ps at its own estimate on a copy of the
-  database, and to -19.9 ps once routed; it is not part of `make final-top`.
+Three attempts on the setup miss are recorded: sizing on the routed top-17 (-19.9 ps once routed), repeater
+moves on the routed top-17 (+5.0 ps at the estimate, -30.9 ps once routed), and the same moves at global route
+(top-18, -2.33 ps). The moves work before detailed routing and fail after it, because a moved repeater's long
+net is routed again among the spine's finished wires.
 
 Every check that fails stands on the pending list with its figure.
 
@@ -50,8 +45,7 @@ RTL freeze was declared at commit 1c56c9b: the tile is 105.03 um square and the 
 222.480 um. Two top-level changes followed at a174f80 for placed timing, and one in the tile at e835ae0 for the
 register check, each with its report (see the RTL freeze section of the specification). None of them changes a
 port, a register's function or a cycle count. The port reset copies of bc195c3 and their removal at 6af5539
-followed, each with its report there; no routed top has been built from 6af5539 yet, so the top figures
-above come from the RTL of bc195c3.
+followed, each with its report there; top-17 and top-18 are built from the RTL of 6af5539.
 
 ## Targets and results
 
