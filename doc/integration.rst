@@ -247,7 +247,9 @@ did (-59.8 ps). ::
 The read-back of ``make handoff`` fails the target on any view it cannot read. OpenROAD reads each level's LEF
 with each Liberty model and a one-instance netlist made from the level's ports, links it, compares the pins of
 netlist, LEF and Liberty by name and direction, and runs ``report_checks``. KLayout reads each GDS and compares
-its outline with the LEF and every LEF pin with a label on one of that pin's shapes.
+its outline with the LEF and every LEF pin with a label on one of that pin's shapes. In build-1 the tile's views
+read back with none failing: 854 signal pins agree between netlist, LEF and each Liberty model, and the GDS
+outline is 105.030 um square as in the LEF.
 
 SRAM model
 ==========
@@ -262,19 +264,15 @@ The kit has no layout for the macro, and its cell in ``rast_top.gds`` is empty.
 Open
 ====
 
-The tile's views come from run lane-9, which is signed off. The top's views in the hand-off come from run
-top-4, which does not pass sign-off, and a further top run will replace them. The top's figures that remain open
-are listed below, as run top-4 left them.
+The tile's views come from run lane-13 (build-1, commit a765b65), which is signed off under the release bars;
+its eight files were read back as ``make handoff`` reads them, with none failing. No signed-off top exists, so
+the top's views are not yet part of a hand-off: the last ones written by ``make views-top`` came from a copy of
+run top-4. The top's figures that remain open:
 
-- Setup -59.8 ps at SS and hold -12.6 ps at FF after the last repair, and -71.6 ps of hold in ``shift`` from
-  ``rst_n`` to its synchronizer.
-- 15,179 routing markers left by detailed routing, 1,761 DRC violations and 327 shorts, most of them where the
-  spine crosses the centre column.
-- Static drop of 4.71% on ``VDD`` and 7.84% on ``VSS`` at an SRAM of the outer bank, against 2%.
-- The layout was routed against the LEF of run lane-7 and differs from lane-9's in the tile's implant
-  obstructions.
-- The bump sites and the top's grid may change with the next top run, whose hand-off then replaces the figures
-  above.
+- Setup at SS on the merge loop between tiles: -17.5 ps at sign-off on run top-17, whose other sign-off checks
+  pass (``drc``, ``lvs``, ``electrical``, ``clocks``, ``crossings``, ``ir`` at 1.21% on ``VDD`` and 1.44% on
+  ``VSS``), and -2.33 ps in the flow's final report of run top-18, which has no sign-off. Hold at FF is met in
+  both.
 - The top cell of ``rast_top.gds`` carries no ``VDD`` or ``VSS`` label, which a layout-versus-schematic check at
   the parent needs.
 - No capture mode is constrained, so at-speed test is not timed.

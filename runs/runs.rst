@@ -417,6 +417,26 @@ says otherwise.
      - 18,829 after pass 0, 0 after pass 8 (37 min)
      - -
      - ``top18.rst``
+   * - lane-13
+     - a765b65, build-1: ``make signoff`` on a clean clone, on a machine with 2.0 GHz cores
+     - GDS, views, sign-off and release sign-off (8 threads, 2 h 26 min to the views; sign-off 3 threads)
+     - +5.3 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc`` pass)
+     - as lane-10
+     - ``build1.rst``
+   * - top-19
+     - a765b65, build-1, on lane-13's views
+     - clock tree and its repair hook when recorded (12 threads); see the record
+     - not read
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``build1.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.
 

@@ -1,0 +1,121 @@
+=======
+build-1
+=======
+
+The first build of both levels from a clean clone by ``make signoff``: commit a765b65, cloned into an empty
+folder with ``build/`` linked to an empty folder outside the clone, started at 12:20:13 on 2026-12-23 on a
+machine of 15 cores (Xeon at 2.0 GHz) and 47 GiB. The lane tile of this build is run lane-13 and its top is
+run top-19. The lane runs on 8 threads and the top on 12, as the Makefile pins them.
+
+The machine's databases of earlier runs were lost with the machine before this session, so nothing was reused.
+
+Lane-13
+=======
+
+Stage times, from the build's time-stamped log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - lane-13
+     - lane-12
+   * - synthesis
+     - 3 min 40 s
+     - 1 min 34 s
+   * - floorplan and grid
+     - 4 min 24 s
+     - 1 min 4 s
+   * - global placement, repair, detailed placement
+     - 18 min 8 s
+     - 6 min 20 s
+   * - clock tree
+     - 6 min 39 s
+     - 2 min 48 s
+   * - global routing
+     - 12 min 59 s
+     - 4 min 59 s
+   * - detailed routing
+     - 1 h 17 min 44 s (1 h 12 min 7 s in the router, 9 passes)
+     - 29 min 42 s
+   * - leakage recovery and ECO
+     - 10 min 20 s
+     - 5 min 12 s
+   * - final report and GDS
+     - 5 min 14 s
+     - 2 min 9 s
+   * - views (one corner a session)
+     - 4 min 11 s
+     - 2 min 11 s
+   * - total, checkout to views
+     - 2 h 26 min 30 s
+     - 1 h 0 min
+
+The tile repeats lane-12 (and lane-10 and lane-11) to the digit: the final report reads worst setup slack
++5.28 ps, and the sign-off figures below equal lane-12's. Detailed routing took 2.6 times as long as on
+lane-12's machine (14,576, 2,016, 1,373, 80, 18, 13, 5, 5, 0 violations in its nine passes).
+
+Sign-off
+--------
+
+``make signoff`` ran the tile's sign-off beside the top's build (``signoff run signoff/rast_lane.toml -j 3
+--out build/lane_signoff``, 14:46:43 to 15:32:02)::
+
+  figures: ... synth_cells=47118 die_area_um2=11031 core_area_um2=10582 cell_area_um2=6396.9
+           wire_length_um=1.8963e+05 power_mw=15.507 period_ns=1 setup_slack_ns=0.00528 hold_slack_ns=0.003682
+           timed_endpoints=18070 exceptions=4 excepted_endpoints=0
+  SIGNOFF PASS rast_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The release bars (``signoff run signoff/rast_lane.toml --release -j 3 --out build/lane_release``, 14:53 to
+15:40) gave the same figures and::
+
+  SIGNOFF PASS rast_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``record`` passes in both: the figures equal those that ``runs/signoff.csv`` holds from lane-12. A first start
+of the release run with ``--record`` as well was refused by the command ("CI and releases compare figures with
+the record; write it in a run of your own"), so the record was not rewritten. Static drop 0.35% (``ir``).
+
+Project checks on the tile
+--------------------------
+
+- Vt mix and leakage (``make check-vt-lane``): passes; 85.2% RVT, 14.5% LVT, 0.3% SLVT in the final database,
+  leakage at SS 273.3 uW before recovery and 216.9 uW after it, setup +5.3 ps at SS and hold +3.7 ps at FF in
+  the final database. The table is in *Kilcullen-RAST threshold-voltage mix and leakage*.
+- Scan shift (``make check-scan-lane``, Icarus): passes; chain 0 shifts 2,188 flops and chain 1 2,187, each
+  pattern intact at ``scan_out``.
+- Floorplan check (``tests/check_floorplan.py lane`` on the synthesized and final databases): 18 passed,
+  0 failed.
+- Hand-off views of the tile: the eight files that ``make handoff`` takes from the tile (LEF, slow, fast and
+  typical Liberty, netlist, SPEF, SDC, GDS) were read back by ``checks/readback.py`` (0 failed: each Liberty with
+  the LEF and the netlist in OpenROAD, 854 signal pins in each; the GDS outline 105.030 um square as in the LEF
+  with every pin labelled), and ``checks/manifest.py`` listed them (8 files, commit a765b65, tree clean).
+
+Top-19
+======
+
+``make final-top`` started at 14:46:43, once the tile's views were written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-19
+     - top-17
+   * - synthesis and scan replacement
+     - 4 min 9 s
+     - 18 min for synthesis, floorplan and placement
+   * - floorplan and grid
+     - 3 min 42 s
+     -
+   * - global placement, repair, detailed placement
+     - 36 min 52 s
+     -
+   * - clock tree with its hook
+     - started 15:31:29
+     - 12 min 11 s
+
+The top's placement took 36 min 52 s, where top-17's synthesis, floorplan and placement together took 18 min.
+At that rate the top's remaining stages, which took top-17 about 2 h 40 min to GDS, would take more than
+six hours here, beyond the session, so the build does not reach the top's sign-off. The build folder lies
+outside the checkout, and ``make signoff`` resumes from the last finished stage where that folder survives; it
+did not survive the last change of machine.

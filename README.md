@@ -13,31 +13,37 @@ The picture is the routed lane tile of run lane-7 (105.03 um square): the input 
 where the bus pins are, setup and the block test across the middle, and the quad queue along the east edge
 where the merge pins are.
 
-![rast_top routed, cells coloured by unit](runs/top18_units.png)
+![rast_top routed, cells coloured by unit](runs/top17_units.png)
 
-The routed top of run top-18 (533.952 x 222.480 um), with routing hidden and each unit's cells in a colour of
+The routed top of run top-17 (533.952 x 222.480 um), with routing hidden and each unit's cells in a colour of
 their own: the SRAM columns and the input unit in the west, the ring and counters in the channel between tile
 columns 0 and 1, the eight tiles in two rows about the spine, the merge in the centre column, and the output
 FIFO along the east edge.
 
 **The design is not signed off.** The specification, the model, the RTL and the bench are complete, and the
-bench meets the throughput and latency targets. The lane tile is signed off: run lane-12 rebuilt it from an
-empty build folder at commit 5e11c06 (1 h 0 min on 8 threads), and its sign-off reads SIGNOFF PASS with +5.3 ps
-of setup at SS and +3.7 ps of hold at FF, at db5c571, 7c980c6 and again at 5135dc4 (27 checks passed,
-`runs/lane12.rst`).
+bench meets the throughput and latency targets. The lane tile is signed off. Build-1 (`runs/build1.rst`) ran
+`make signoff` on a clean clone of commit a765b65: its tile, run lane-13, repeats lane-12 to the digit and
+reads SIGNOFF PASS (28 checks passed, +5.3 ps of setup at SS, +3.7 ps of hold at FF), under the release bars
+too (`signoff run --release`), and the tile's own checks and the read-back of its hand-off views pass. The
+same build's top, run top-19, did not reach its routed database in the session: on this machine the tile took
+2 h 26 min to its views against 1 h 0 min for lane-12, and detailed routing 2.6 times as long.
 
-Run top-18 (`runs/top18.rst`) is top-17's tree database routed again with repeater moves in the global-route
-hook (`flow/rast_top/repeater_moves.tcl`), built at commits 5135dc4 and 7d70855 on 12 threads (2 h 20 min from
-the tree database). Top-17's miss into `u_lane7` (-17.5 ps) spent its time on wire: repeaters off the line from
-their drivers to the tile's pin, and weak gates driving them over 40 um. Top-18 routed without overflow and
-converged in nine passes, and reads -20.5 ps routed and -2.33 ps after the ECOs, against -27.3 and -17.5 ps
-on top-17. Its sign-off run was started at 7d70855 and did not end: the machine was shut down and
-the databases were lost with it, so both levels are being built again from the checkout.
+The top misses setup at SS by a few picoseconds on the merge loop between tiles. Run top-18
+(`runs/top18.rst`) is top-17's tree database routed again with repeater moves in the global-route hook
+(`flow/rast_top/repeater_moves.tcl`), built at commits 5135dc4 and 7d70855 on 12 threads (2 h 20 min from the
+tree database). Top-17's miss into `u_lane7` (-17.5 ps at sign-off) spent its time on wire: repeaters off the
+line from their drivers to the tile's pin, and weak gates driving them over 40 um. Top-18 routed without
+overflow, converged in nine passes, and read -20.5 ps routed and -2.33 ps after the ECOs in the flow's final
+report, against -27.3 and -17.5 ps on top-17, with hold met (+3.57 ps at FF). Its sign-off run did not end:
+the machine was shut down and the databases were lost with it. The last signed-off top is top-17 (SIGNOFF
+FAIL on `slack` alone, at dd0a0e4).
 
 Three attempts on the setup miss are recorded: sizing on the routed top-17 (-19.9 ps once routed), repeater
 moves on the routed top-17 (+5.0 ps at the estimate, -30.9 ps once routed), and the same moves at global route
 (top-18, -2.33 ps). The moves work before detailed routing and fail after it, because a moved repeater's long
-net is routed again among the spine's finished wires.
+net is routed again among the spine's finished wires. What remains on top-18's worst path is a repeater
+15.4 um off its line and the launching tile's clock, 40.2 ps after the capturing tile's (12.8 ps credited as
+common path).
 
 Every check that fails stands on the pending list with its figure.
 
@@ -51,7 +57,9 @@ followed, each with its report there; top-17 and top-18 are built from the RTL o
 
 Figures come from the commit and run named in each row. Runs are listed in `runs/runs.rst`. Lane-10 was
 built at commit 75c96ce and signed off at 8586ea3, fe84fb2 and a694c6d; lane-12 was built at 5e11c06 and signed
-off at db5c571 and 7c980c6 with the same figures; top-17 was built at commit 7c980c6 and signed off at dd0a0e4.
+off at db5c571 and 7c980c6 with the same figures; lane-13 was built and signed off at a765b65 (build-1) with
+those figures again; top-17 was built at commit 7c980c6 and signed off at dd0a0e4; top-18 was built at 5135dc4
+and 7d70855 and has no sign-off.
 Top figures rest on tile views and the typical-only SRAM model
 and are estimates until the top is signed off.
 
@@ -63,17 +71,17 @@ and are estimates until the top is signed off.
 | single enabled lane | about 0.4 to 0.5 primitives per clock | 0.502 | bench `test=masks`, a174f80 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | RTL of bc195c3 with the bench of 9f28480 (mutants-6); top-17's sign-off at dd0a0e4 passes `mutants` |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | mutants-6 (`runs/bench_mutants.rst`) |
-| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -17.5 ps (sign-off, 4 merge loop inputs of `u_lane7`, TNS -0.033 ns), -27.3 ps routed before the ECOs, -8.6 ps in flat timing | lane-12; top-17 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -17.5 ps (sign-off, 4 merge loop inputs of `u_lane7`, TNS -0.033 ns), -8.6 ps in flat timing; top -2.33 ps in the flow's final report (`u_lane1/head_pop[3]`, TNS -0.002 ns, no sign-off) | lane-13; top-17; top-18 |
 | placed slack, both levels | at least -50 ps | tile -14.5 ps; top -0.4 ps, in flat timing with the routed tile -0.4 ps and the merge loop +21.1 ps | lane-7; top-4 |
-| hold at FF | at least 0 | tile +3.7 ps (sign-off); top +4.8 ps (sign-off, after the ECO's 11 hold buffers) | lane-12; top-17 |
+| hold at FF | at least 0 | tile +3.7 ps (sign-off); top +4.8 ps (sign-off, after the ECO's 11 hold buffers); top +3.57 ps in the flow's final report (9 buffers) | lane-13; top-17; top-18 |
 | tile starting utilization | 58% | 57.7% | lane-7 floorplan |
 | tile size | 46,920 cells, the plan corrected to the first synthesis (26,000 in the requirement) | 47,118 cells, 6,396.9 um² final cell area, 105.03 um square | lane-10 |
 | top size | 21,437 standard cells, the plan corrected to the first synthesis (18,000 in the requirement) | 21,437 synthesized standard cells | top-4 |
 | top outline | west-east width 2.4 times the height | 533.952 x 222.480 um (2.400) | top-4 floorplan |
 | plain channels between tiles | at most 10 um | 9.96 to 9.98 um | top-4 floorplan |
-| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top 79.7% RVT, 18.4% LVT, 1.9% SLVT (final database) | lane-12, top-17 (`make check-vt-lane`, `make check-vt-top`) |
-| leakage recovery | a summary before and after, with timing | tile 0.272 to 0.216 mW at SS, setup +8.6 to +5.3 ps; top's own cells 589.3 to 350.2 uW at SS (`make check-vt-top`), setup -27.3 to -27.1 ps, hold at FF -8.2 to -8.0 ps | lane-10; top-17 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (sign-off); top 1.21% on VDD and 1.44% on VSS (sign-off) | lane-10; top-17 |
+| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top 79.7% RVT, 18.4% LVT, 1.9% SLVT (final database) | lane-13, top-17 (`make check-vt-lane`, `make check-vt-top`) |
+| leakage recovery | a summary before and after, with timing | tile 273.3 to 216.9 uW at SS, setup +8.5 to +5.3 ps (`doc/vt_leakage.rst`); top's own cells 589.3 to 350.2 uW at SS (`make check-vt-top`), setup -27.3 to -27.1 ps, hold at FF -8.2 to -8.0 ps | lane-13; top-17 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (sign-off); top 1.21% on VDD and 1.44% on VSS (sign-off) | lane-13; top-17 |
 | routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M2 to M5; top on M2 to M7 (1,175,663 um at global route, 1,072,949 um routed, no marker left) | lane-10; top-17 |
 
 ## Closed and open
@@ -87,10 +95,13 @@ Closed:
 - RTL freeze, with the outlines above.
 - The tile, signed off: routed to GDS with leakage recovery, a last repair stage and hand-off views (LEF, slow,
   fast and typical Liberty, netlist, SPEF, SDC, GDS) built by `make`, and SIGNOFF PASS on lane-9
-  (`runs/lane9.rst`) and again on lane-10, rebuilt from the checkout (`runs/lane10.rst`). Scan shift passed
-  through both of its routed chains (lane-9).
-- The top's detailed routing on the changed floorplan: converged to no violation in top-9 to top-17
-  (`runs/top9.rst`, `runs/top10.rst`, `runs/top11.rst`, `runs/top12.rst`, `runs/top14.rst`, `runs/top17.rst`),
+  (`runs/lane9.rst`), lane-10 and lane-12, and on lane-13, built by `make signoff` from a clean clone of
+  a765b65, where the release bars pass too and its scan shift, Vt check, floorplan check and the read-back of its
+  hand-off views pass (`runs/build1.rst`).
+- The tile's Vt and leakage summary before and after recovery, from lane-13 (`doc/vt_leakage.rst`).
+- The top's detailed routing on the changed floorplan: converged to no violation in top-9 to top-18
+  (`runs/top9.rst`, `runs/top10.rst`, `runs/top11.rst`, `runs/top12.rst`, `runs/top14.rst`, `runs/top17.rst`,
+  `runs/top18.rst`),
   with `drc` and `lvs` passing in the sign-off of top-12, top-14 and top-17.
 - One build: top-17 was placed, routed and signed off against the views that lane-12's routed database wrote
   at b26eddc, the top from an empty build folder.
@@ -129,23 +140,29 @@ Closed:
 - CI (`.ci/run`, which calls `make ci`).
 
 Open (each miss also stands in `signoff/pending`):
-- The top's sign-off (top-17, built at 7c980c6, signed off at dd0a0e4): setup -17.5 ps at SS on four
-  merge-loop inputs of `u_lane7`, from `u_lane1/head_end[1]`, on paths whose cells are SLVT already (an OR4x1
-  takes 127.7 ps of one) and whose launching tile is clocked 29.5 ps after the capturing one. The setup ECO
-  stage (`make setup-top`) sized seven cells and reached -12.3 ps at its own estimate on a copy of the
-  database, but -19.9 ps once routed (the larger cells moved in legalization and their nets were routed
-  again), so it stands outside `make final-top`. The ECO scripts `eco_setup.tcl` and `eco_hold.tcl` share about
-  90 lines that should become one file.
-- Flat timing of top-17 fails on the same path: setup -8.6 ps at SS into `u_lane7`; every other figure
-  passes (the top's own paths +5.3 ps setup, hold +4.8 ps at FF). Sign-off through the changed views now reads
-  8.9 ps worse than flat timing there, where it read 21.6 ps better on top-14; the views time their inputs at
-  100 ps of slew.
-- The Vt mix meets its targets on top-17 (79.7% RVT, 1.9% SLVT in the final database), and the Vt check
-  fails on the setup miss above. The floorplan figures pass on top-17, and scan shift passes through all 21
-  of its chains.
-- The top's timing views (`make views-top`) have not been rebuilt since the view change; the top's inputs
-  refer to two clocks and the reset pins, and the views then search each input's worst path.
-- Release 1.0 and the Vt and leakage summary of a signed-off build.
+- The top's setup at SS, on the merge loop between tiles. The last signed-off top, top-17 (built at 7c980c6,
+  signed off at dd0a0e4), misses by -17.5 ps on four inputs of `u_lane7` and passes every other check. Top-18
+  reads -2.33 ps in the flow's final report, from `u_lane6/head_valid[0]` into `u_lane1/head_pop[3]`, with hold
+  met; its sign-off was lost with the machine. Three attempts are recorded above. A fourth would weigh slew in
+  the global-route hook's test (its moves left one slew miss whose repair cost 0.85 ps on this path) and take
+  up the tile clock skew between `u_lane6` and `u_lane1`.
+- Flat timing of top-17 fails on the same loop: setup -8.6 ps at SS into `u_lane7`; every other figure passes
+  (the top's own paths +5.3 ps setup, hold +4.8 ps at FF). Flat timing of top-18 was not read.
+- The top's Vt check: the mix meets its targets on top-17 (79.7% RVT, 1.9% SLVT in the final database), and
+  the check fails on the setup miss above. The floorplan figures pass on top-17, and scan shift passes through
+  all 21 of its chains.
+- One build of both levels within a session: on this session's machine the tile alone took 2 h 26 min to its
+  views, and the top's placement 37 min against 18 min for top-17's synthesis, floorplan and placement together
+  (build-1), so `make signoff` does not end within a session there; on lane-12's machine the tile took 1 h 0 min.
+- The top's timing views (`make views-top`) have not been built from a top routed on the current views.
+- Release 1.0: not made, because no build of one commit has reached the top's sign-off (see Release below).
+
+## Release
+
+Version 1.0 has not been released, and no commit is tagged `v1.0`. Build-1 (`make signoff` on a clean clone
+of a765b65) signed off the tile under the release bars and did not reach the top's routed database within the
+session. The release waits for one build of one commit through both levels' sign-off, the project's checks,
+the hand-off views of both levels and the top's Vt and leakage table.
 
 ## Layout of the repository
 
@@ -176,7 +193,7 @@ The test command is `make ci`.
 | command | what it does |
 |---|---|
 | `make ci` | model tests, vector check, bench with mutants and coverage, four-state simulation, two chained engines; beside them the tile through global placement with its checks, its views, top synthesis, and early sign-off of both levels |
-| `make signoff` | every level from the checkout to GDS, the sign-off command on both levels, and the project's own checks (hours) |
+| `make signoff` | every level from the checkout to GDS, the sign-off command on both levels (the tile's beside the top's build, the top's beside the checks), and the project's own checks (hours) |
 | `make final-lane`, `make final-top` | one level through routing, leakage recovery, the last repair and GDS under `build/`; `place-lane`, `cts-lane`, `route-lane`, `recover-lane`, `eco-lane` and the top's stages stop earlier |
 | `make picture-top`, `make picture-congestion` | the top with each unit's cells in a colour of its own, and the global-route usage of one window (by default the crossing) with the detailed-route markers |
 | `make views-lane` | the tile's LEF, its slow, fast and typical Liberty (one corner a session), netlist, SPEF, SDC and GDS |
