@@ -111,8 +111,15 @@ Top-19
      - 36 min 52 s
      -
    * - clock tree with its hook
-     - started 15:31:29
+     - 26 min 11 s (15:31:29 to 15:57:40)
      - 12 min 11 s
+   * - global routing with its hook
+     - started 15:57:42
+     - 43 min 34 s (top-18)
+
+After the tree the hook's repair inserted 4,305 hold buffers and left setup +1.10 ps and hold -18.33 ps at the
+flow's corners, top-17's figures exactly: the top repeats top-17 through the tree on another machine, from an
+empty folder and lane-13's views.
 
 The top's placement took 36 min 52 s, where top-17's synthesis, floorplan and placement together took 18 min.
 At that rate the top's remaining stages, which took top-17 about 2 h 40 min to GDS, would take more than

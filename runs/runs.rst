@@ -429,10 +429,10 @@ says otherwise.
      - ``build1.rst``
    * - top-19
      - a765b65, build-1, on lane-13's views
-     - clock tree and its repair hook when recorded (12 threads); see the record
-     - not read
+     - global routing at the time of its record (12 threads; 1 h 11 min from an empty folder to the tree)
+     - +1.10 (after the tree, as top-17)
      - -
-     - -
+     - -18.33 (after the tree, as top-17)
      - -
      - -
      - -
