@@ -121,6 +121,14 @@ After the tree the hook's repair inserted 4,305 hold buffers and left setup +1.1
 flow's corners, top-17's figures exactly: the top repeats top-17 through the tree on another machine, from an
 empty folder and lane-13's views.
 
+The tree's log gives the tile clock pins' arrivals at the flow's estimate (``cb_balance_tiles``, tolerance
+17 ps about a target of 279.0 ps): ``u_lane0`` and ``u_lane1`` at 279.2 ps and ``u_lane6`` and ``u_lane7`` at
+277.3 ps with no stage, ``u_lane2`` to ``u_lane5`` at 265.7 to 268.4 ps after two stages each. Every tile's pin
+is reached by a branch of its own from the root's first buffer, so a path between two tiles is credited only
+that buffer as common path, and the 5% derates act on the rest of both branches (about 17 ps on top-17's
+worst path). Routed top-18 read ``u_lane6``'s pin 40.2 ps after ``u_lane1``'s on its worst path, 12.8 ps of it
+credited.
+
 The top's placement took 36 min 52 s, where top-17's synthesis, floorplan and placement together took 18 min.
 At that rate the top's remaining stages, which took top-17 about 2 h 40 min to GDS, would take more than
 six hours here, beyond the session, so the build does not reach the top's sign-off. The build folder lies

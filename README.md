@@ -143,9 +143,12 @@ Open (each miss also stands in `signoff/pending`):
 - The top's setup at SS, on the merge loop between tiles. The last signed-off top, top-17 (built at 7c980c6,
   signed off at dd0a0e4), misses by -17.5 ps on four inputs of `u_lane7` and passes every other check. Top-18
   reads -2.33 ps in the flow's final report, from `u_lane6/head_valid[0]` into `u_lane1/head_pop[3]`, with hold
-  met; its sign-off was lost with the machine. Three attempts are recorded above. A fourth would weigh slew in
-  the global-route hook's test (its moves left one slew miss whose repair cost 0.85 ps on this path) and take
-  up the tile clock skew between `u_lane6` and `u_lane1`.
+  met; its sign-off was lost with the machine. Three attempts are recorded above. A fourth would take up the
+  tiles' clock: each tile's pin has a branch of its own from the root's first buffer, so a path between tiles
+  is credited only that buffer as common path, and the derates act on both branches (`u_lane6`'s pin 40.2 ps
+  after `u_lane1`'s, 12.8 ps credited); a trunk shared by the eight tiles up to a point near them would keep
+  most of that. The global-route hook's test could weigh slew as well (its moves left one slew miss whose
+  repair cost 0.85 ps on this path).
 - Flat timing of top-17 fails on the same loop: setup -8.6 ps at SS into `u_lane7`; every other figure passes
   (the top's own paths +5.3 ps setup, hold +4.8 ps at FF). Flat timing of top-18 was not read.
 - The top's Vt check: the mix meets its targets on top-17 (79.7% RVT, 1.9% SLVT in the final database), and
