@@ -79,6 +79,8 @@ output with the wire to the chains' first buffers apart. A second trunk stage ad
 nothing more; the first variant also clocks every tile 19 ps later, which moves the port and bus paths.
 
 The worst merge slack over all tiles goes from 10.5 to 9.5 ps at this estimate, so the trunk as tried is not
-taken into the flow. On top-18's routed miss the gain between the halves would be about 3 ps; a variant that
-keeps each half's common path to its own chains (a split into two half trunks below one shared stage) is the
-next to judge in the same way.
+taken into the flow. On top-18's routed miss the gain between the halves would be about 3 ps. What a path
+between tiles loses is 5% of each branch below its split; a variant must make those branches shorter, with
+fewer and stronger buffers to the far tiles (each tile's own BUFx8 beside its pin takes 32 to 35 ps) and the
+delay that the tiles need moved above the split, without ending the east pairs' common path earlier. That is
+the next variant to judge in the same way.
