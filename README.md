@@ -146,9 +146,10 @@ Open (each miss also stands in `signoff/pending`):
   met; its sign-off was lost with the machine. Three attempts are recorded above. A fourth would take up the
   tiles' clock: each tile's pin has a branch of its own from the root's first buffer, so a path between tiles
   is credited only that buffer as common path, and the derates act on both branches (`u_lane6`'s pin 40.2 ps
-  after `u_lane1`'s, 12.8 ps credited); a trunk shared by the eight tiles up to a point near them would keep
-  most of that. The global-route hook's test could weigh slew as well (its moves left one slew miss whose
-  repair cost 0.85 ps on this path).
+  after `u_lane1`'s, 12.8 ps credited). A trial at the tree (`runs/tile_trunk_trial.rst`) hung the four tile
+  chains on one trunk: paths between the halves gained 2.5 to 3.2 ps and paths within the east half lost 2.5,
+  so it is not in the flow; the next variant shortens the branches below the split. The global-route hook's
+  test could weigh slew as well (its moves left one slew miss whose repair cost 0.85 ps on this path).
 - Flat timing of top-17 fails on the same loop: setup -8.6 ps at SS into `u_lane7`; every other figure passes
   (the top's own paths +5.3 ps setup, hold +4.8 ps at FF). Flat timing of top-18 was not read.
 - The top's Vt check: the mix meets its targets on top-17 (79.7% RVT, 1.9% SLVT in the final database), and
