@@ -79,8 +79,69 @@ output with the wire to the chains' first buffers apart. A second trunk stage ad
 nothing more; the first variant also clocks every tile 19 ps later, which moves the port and bus paths.
 
 The worst merge slack over all tiles goes from 10.5 to 9.5 ps at this estimate, so the trunk as tried is not
-taken into the flow. On top-18's routed miss the gain between the halves would be about 3 ps. What a path
-between tiles loses is 5% of each branch below its split; a variant must make those branches shorter, with
-fewer and stronger buffers to the far tiles (each tile's own BUFx8 beside its pin takes 32 to 35 ps) and the
-delay that the tiles need moved above the split, without ending the east pairs' common path earlier. That is
-the next variant to judge in the same way.
+taken into the flow. What a path between tiles loses is 5% of each branch below its split, so a variant must
+make those branches shorter and move the delay that the tiles need above the split.
+
+Shorter branches
+================
+
+Two more runs took out of the chains, on top of the trunk after ``clkbuf_0_clk``, the BUFx8 beside each outer
+tile's pin (``clock_balance_tile_669``, ``670``, ``675``, ``676``, 32 to 35 ps each) and the first balancing stage
+of each inner tile (``clock_balance_stage_681`` to ``684``) (``TRUNK_BYPASS``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - into
+     - as built
+     - trunk of 1 stage, shorter branches
+     - trunk of 2 stages, shorter branches
+   * - ``u_lane0``
+     - 15.6
+     - 21.4
+     - 21.3
+   * - ``u_lane1``
+     - 13.7
+     - 19.7
+     - 19.6
+   * - ``u_lane2``
+     - 49.5
+     - 54.4
+     - 54.3
+   * - ``u_lane3``
+     - 15.0
+     - 19.8
+     - 19.8
+   * - ``u_lane4``
+     - 32.3
+     - 31.9
+     - 31.8
+   * - ``u_lane5``
+     - 12.0
+     - 11.5
+     - 11.5
+   * - ``u_lane6``
+     - 10.5
+     - 11.5 (from ``u_merge.visit[1][2]``)
+     - 15.4
+   * - ``u_lane7``
+     - 11.6
+     - 10.7 (from ``u_merge.visit[1][2]``)
+     - 14.9
+   * - tile pins (ps)
+     - 267.6 to 279.5
+     - 261.8 to 275.1
+     - 286.9 to 300.2
+   * - worst slack of the top, TNS
+     - -13.29 ps, -0.590 ns
+     - -18.03 ps, -0.646 ns
+     - -12.81 ps, -0.534 ns
+
+With two trunk stages the paths between the halves gain 4.8 to 5.9 ps (``u_lane6`` into ``u_lane1`` +5.9 ps,
+against top-18's routed miss of -2.33 ps), the east pairs lose 0.5 ps, and the worst merge slack over all tiles
+goes from 10.5 to 11.5 ps. With one stage the tiles are clocked about 6 ps early and the merge's own registers
+into ``u_lane6`` and ``u_lane7`` become the worst, and the top's worst path loses 4.7 ps. The two-stage tiles
+arrive up to 21 ps after the balancing target of 279.0 ps (its tolerance is 17 ps), so the balancing's target
+would have to move with it; hold at FF, which the later tiles shorten on the top's paths into them, was not
+read (the trial loads the slow corner only). This is the next change to build into the tree's hook
+(``cb_balance_tiles``) and judge through global routing with hold at FF.

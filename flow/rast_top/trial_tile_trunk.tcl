@@ -2,7 +2,7 @@
 # (TRIAL_ODB), the tile's slow view (LANE_SLOW_LIB) and the checkout (PROJECT_DIR), hangs the first buffer of each
 # tile chain on a trunk of TRUNK_STAGES BUFx8 from the output of TRUNK_SOURCE, and reports the tile pins' arrivals
 # and the worst path into each tile's merge inputs before and after, at the slow corner with placement
-# parasitics. The chain names are those of top-19's tree database. Record: runs/tile_trunk_trial.rst.
+# parasitics; TRUNK_BYPASS lists chain buffers to take out. The chain names are those of top-19's tree database. Record: runs/tile_trunk_trial.rst.
 suppress_message STA 1111
 suppress_message STA 1212
 foreach lib [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib*] { read_liberty $lib }
@@ -55,4 +55,27 @@ foreach name $heads {
   $a connect $net
 }
 tile_report "trunk of $stages stages from $source"
+
+# TRUNK_BYPASS names buffers to take out of the tile chains: their loads move to their input net.
+proc bypass {name} {
+  set inst [$::cb_block findInst $name]
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+if {[info exists ::env(TRUNK_BYPASS)] && $::env(TRUNK_BYPASS) ne ""} {
+  foreach name $::env(TRUNK_BYPASS) {
+    bypass $name
+  }
+  tile_report "and without $::env(TRUNK_BYPASS)"
+}
 report_checks -path_delay max -to [get_pins u_lane1/head_pop*] -group_path_count 1 -format full_clock_expanded -digits 1
