@@ -142,6 +142,8 @@ against top-18's routed miss of -2.33 ps), the east pairs lose 0.5 ps, and the w
 goes from 10.5 to 11.5 ps. With one stage the tiles are clocked about 6 ps early and the merge's own registers
 into ``u_lane6`` and ``u_lane7`` become the worst, and the top's worst path loses 4.7 ps. The two-stage tiles
 arrive up to 21 ps after the balancing target of 279.0 ps (its tolerance is 17 ps), so the balancing's target
-would have to move with it; hold at FF, which the later tiles shorten on the top's paths into them, was not
-read (the trial loads the slow corner only). This is the next change to build into the tree's hook
-(``cb_balance_tiles``) and judge through global routing with hold at FF.
+would have to move with it. The same two-stage run at FF (``TRIAL_CORNER=FF``, the tile's fast view) reads the
+worst hold into the tiles at 57.1 ps as built, 33.2 ps with the trunk alone and 45.1 ps with the shorter
+branches, all at ``u_lane0/bus_data[475]``; the top's worst hold at FF before the tree hook's hold repair goes
+from -18.33 to -13.53 ps. This is the next change to build into the tree's hook (``cb_balance_tiles``) and
+judge through global routing.

@@ -1,12 +1,16 @@
 # Trial, not part of the flow: the tiles' clock branches split after a common trunk. It reads a tree database
-# (TRIAL_ODB), the tile's slow view (LANE_SLOW_LIB) and the checkout (PROJECT_DIR), hangs the first buffer of each
-# tile chain on a trunk of TRUNK_STAGES BUFx8 from the output of TRUNK_SOURCE, and reports the tile pins' arrivals
-# and the worst path into each tile's merge inputs before and after, at the slow corner with placement
-# parasitics; TRUNK_BYPASS lists chain buffers to take out. The chain names are those of top-19's tree database. Record: runs/tile_trunk_trial.rst.
+# (TRIAL_ODB), the tile's slow or fast view (LANE_SLOW_LIB, LANE_FAST_LIB; TRIAL_CORNER SS or FF) and the
+# checkout (PROJECT_DIR), hangs the first buffer of each tile chain on a trunk of TRUNK_STAGES BUFx8 from the
+# output of TRUNK_SOURCE, takes the chain buffers that TRUNK_BYPASS lists out, and reports the tile pins'
+# arrivals, the worst path into each tile's merge inputs and the worst hold into the tiles at each step, with
+# placement parasitics. The chain names are those of top-19's tree database. Record: runs/tile_trunk_trial.rst.
 suppress_message STA 1111
 suppress_message STA 1212
-foreach lib [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib*] { read_liberty $lib }
-read_liberty $::env(LANE_SLOW_LIB)
+set corner [expr {[info exists ::env(TRIAL_CORNER)] ? $::env(TRIAL_CORNER) : "SS"}]
+foreach lib [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_2*.lib*] {
+  read_liberty $lib
+}
+read_liberty [expr {$corner eq "FF" ? $::env(LANE_FAST_LIB) : $::env(LANE_SLOW_LIB)}]
 read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(TRIAL_ODB)
 set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
@@ -31,6 +35,10 @@ proc tile_report {label} {
     foreach p $paths {
       puts [format "  into u_lane%d: slack %.1f ps from %s" $i [get_property $p slack] [get_full_name [get_property $p startpoint]]]
     }
+  }
+  set paths [find_timing_paths -to [get_pins u_lane*/*] -path_delay min -group_path_count 1]
+  foreach p $paths {
+    puts [format "  hold into the tiles: %.1f ps at %s" [get_property $p slack] [get_full_name [get_property $p endpoint]]]
   }
   puts [format "  worst slack %.2f ps, TNS %.3f ns, hold %.2f ps" [expr {[sta::worst_slack_cmd max]*1e12}] \
     [expr {[sta::total_negative_slack_cmd max]*1e9}] [expr {[sta::worst_slack_cmd min]*1e12}]]

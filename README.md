@@ -150,7 +150,8 @@ Open (each miss also stands in `signoff/pending`):
   chains on one trunk: paths between the halves gained 2.5 to 3.2 ps and paths within the east half lost 2.5,
   so it is not in the flow; with the tiles' own pin buffers and one inner balancing stage taken out and two
   trunk stages, paths between the halves gained 4.8 to 5.9 ps (`u_lane6` into `u_lane1` +5.9) and the east
-  pairs lost 0.5 ps at the estimate, hold at FF not read: the next change to the tree's hook. The global-route hook's
+  pairs lost 0.5 ps at the estimate, with 45 ps of hold left into the tiles at FF: the next change to the
+  tree's hook. The global-route hook's
   test could weigh slew as well (its moves left one slew miss whose repair cost 0.85 ps on this path).
 - Flat timing of top-17 fails on the same loop: setup -8.6 ps at SS into `u_lane7`; every other figure passes
   (the top's own paths +5.3 ps setup, hold +4.8 ps at FF). Flat timing of top-18 was not read.
