@@ -114,8 +114,11 @@ Top-19
      - 26 min 11 s (15:31:29 to 15:57:40)
      - 12 min 11 s
    * - global routing with its hook
-     - started 15:57:42
+     - 1 h 14 min 34 s (15:57:42 to about 17:13)
      - 43 min 34 s (top-18)
+   * - detailed routing
+     - started about 17:13, running when this record was written
+     - 36 min 35 s (top-18)
 
 After the tree the hook's repair inserted 4,305 hold buffers and left setup +1.10 ps and hold -18.33 ps at the
 flow's corners, top-17's figures exactly: the top repeats top-17 through the tree on another machine, from an
@@ -129,8 +132,17 @@ that buffer as common path, and the 5% derates act on the rest of both branches 
 worst path). Routed top-18 read ``u_lane6``'s pin 40.2 ps after ``u_lane1``'s on its worst path, 12.8 ps of it
 credited.
 
+The global-route hook repeats top-18's figures as well: eight repeater moves kept (TNS -0.4332 to
+-0.4062 ns, worst -68.05 ps unchanged), 34 halfway repeaters taken out again (-123.65 ps with them), 3 slew
+violations after the moves, and -63.83 ps at the stage's end on the bus into ``u_lane6`` (``bus_data[393]``),
+with hold at FF +20.00 ps, no overflow and 1,175,663 um of wire as in top-17. The top's flow repeats on
+another machine from an empty folder through global routing. The flow scripts of a765b65 are those of
+top-18's stages (7d70855), so top-18's routed and ECO figures are what this build is expected to give; it has
+not shown that beyond global routing.
+
 The top's placement took 36 min 52 s, where top-17's synthesis, floorplan and placement together took 18 min.
-At that rate the top's remaining stages, which took top-17 about 2 h 40 min to GDS, would take more than
-six hours here, beyond the session, so the build does not reach the top's sign-off. The build folder lies
+At that rate the top's remaining stages, which took top-17 about 2 h 40 min to GDS, take more than six hours
+here: detailed routing began about 17:13, 4 h 53 min after the build's start, and the build cannot reach the
+top's sign-off within the session. The build folder lies
 outside the checkout, and ``make signoff`` resumes from the last finished stage where that folder survives; it
 did not survive the last change of machine.

@@ -429,11 +429,12 @@ says otherwise.
      - ``build1.rst``
    * - top-19
      - a765b65, build-1, on lane-13's views
-     - global routing at the time of its record (12 threads; 1 h 11 min from an empty folder to the tree)
-     - +1.10 (after the tree, as top-17)
+     - detailed routing at the time of its record (12 threads; 1 h 11 min from an empty folder to the tree,
+       1 h 15 min of global routing)
+     - +1.10 (after the tree, as top-17); -63.83 (global route, as top-18)
      - -
-     - -18.33 (after the tree, as top-17)
-     - -
+     - -18.33 (after the tree, as top-17); +20.00 (global route, FF)
+     - 0
      - -
      - -
      - ``build1.rst``
