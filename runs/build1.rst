@@ -117,7 +117,7 @@ Top-19
      - 1 h 14 min 34 s (15:57:42 to about 17:13)
      - 43 min 34 s (top-18)
    * - detailed routing
-     - started about 17:13, running when this record was written
+     - started about 17:13, stopped at 17:38 in its first pass
      - 36 min 35 s (top-18)
 
 After the tree the hook's repair inserted 4,305 hold buffers and left setup +1.10 ps and hold -18.33 ps at the
@@ -142,7 +142,8 @@ not shown that beyond global routing.
 
 The top's placement took 36 min 52 s, where top-17's synthesis, floorplan and placement together took 18 min.
 At that rate the top's remaining stages, which took top-17 about 2 h 40 min to GDS, take more than six hours
-here: detailed routing began about 17:13, 4 h 53 min after the build's start, and the build cannot reach the
-top's sign-off within the session. The build folder lies
+here: detailed routing began about 17:13, 4 h 53 min after the build's start, and the build could not reach
+the top's sign-off within the session. The build was stopped at 17:38, in detailed routing's first pass, to
+give the machine's cores to the CI run of the final commit. The build folder lies
 outside the checkout, and ``make signoff`` resumes from the last finished stage where that folder survives; it
 did not survive the last change of machine.

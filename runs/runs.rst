@@ -429,7 +429,7 @@ says otherwise.
      - ``build1.rst``
    * - top-19
      - a765b65, build-1, on lane-13's views
-     - detailed routing at the time of its record (12 threads; 1 h 11 min from an empty folder to the tree,
+     - detailed routing, stopped in its first pass (12 threads; 1 h 11 min from an empty folder to the tree,
        1 h 15 min of global routing)
      - +1.10 (after the tree, as top-17); -63.83 (global route, as top-18)
      - -

@@ -25,7 +25,7 @@ bench meets the throughput and latency targets. The lane tile is signed off. Bui
 `make signoff` on a clean clone of commit a765b65: its tile, run lane-13, repeats lane-12 to the digit and
 reads SIGNOFF PASS (28 checks passed, +5.3 ps of setup at SS, +3.7 ps of hold at FF), under the release bars
 too (`signoff run --release`), and the tile's own checks and the read-back of its hand-off views pass. The
-same build's top, run top-19, did not reach its routed database in the session: on this machine the tile took
+same build's top, run top-19, was stopped in detailed routing to end the session: on this machine the tile took
 2 h 26 min to its views against 1 h 0 min for lane-12, and detailed routing 2.6 times as long. Through the
 clock tree top-19 repeats top-17's figures exactly (4,305 hold buffers, +1.10 ps setup, -18.33 ps hold), and
 through global routing top-18's (-63.83 ps at the stage's end, the same repeater moves).
