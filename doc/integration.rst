@@ -55,13 +55,19 @@ Clocks
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - west edge, routed to the ring station in the centre column
+     - west edge, routed to the ring station in the channel between tile columns 0 and 1
 
 The two clocks are asynchronous in both modes. Every crossing between them lies inside the block, through
 two-flop synchronizers or held data qualified by a synchronized request (*Kilcullen-RAST specification*,
 section Clock-domain crossings). The parent therefore needs no timed path between ``clk`` and ``ring_clk``, and
 should declare them asynchronous. Corners, uncertainty and on-chip variation are those of the specification,
 section Clocks and modes.
+
+``clk`` must run at least four times as fast as ``ring_clk``. The commit handshake relies on it when a ring
+reset withdraws a commit request (*Kilcullen-RAST specification*, section Clock-domain crossings).
+
+``ring_clk`` may stop outside a ring reset. Traffic continues, and a pending commit or snapshot completes once
+it runs again.
 
 Port budgets and loads
 ======================

@@ -142,6 +142,9 @@ empty blocks is therefore shown three clocks later, and the worst case is 17 aga
 per clock is the default (section Tile outline). If placed timing shows that the bus cannot reach the far tiles
 in one clock, a register in the centre column is added and the worst case becomes 18.
 
+The bound applies to a primitive's first quad. A null token leaves nothing at the east port, so it has no
+latency bound.
+
 Credit loops
 ------------
 
@@ -289,7 +292,8 @@ Quad record
      - bit 0 pixel (2qx, 2qy), bit 1 (2qx+1, 2qy), bit 2 (2qx, 2qy+1), bit 3 (2qx+1, 2qy+1)
    * - 53:30
      - depth
-     - unsigned 24-bit unorm
+     - z in units of 2^-24, unsigned (code d stands for d / 2^24), so upstream setup scales the plane for its
+       depth buffer
    * - 62:54
      - id
      - id[8:0] of the primitive
@@ -345,7 +349,7 @@ Every step is exact integer arithmetic, and ``>>>`` is an arithmetic shift (floo
       E(P) = (XB - XA) * (PY - YA) - (YB - YA) * (PX - XA)
 
 7. Depth. At each emitted quad's upper-left pixel (``px = 2 * qx``, ``py = 2 * qy``) the exact value ``Z``,
-   in units of 2^-25, is rounded to nearest with ties up and clamped to the 24-bit unorm range.
+   in units of 2^-25, is rounded to nearest with ties up and clamped to the 24-bit code range.
 
    ::
 
@@ -459,10 +463,10 @@ Units
      - top, east
      - output FIFO and port register
    * - ``rast_ring``
-     - top, centre column
+     - top, channel between tile columns 0 and 1
      - ring station, shadow registers, commit and snapshot handshakes, active configuration, status bits
    * - ``rast_counters``
-     - top, centre column
+     - top, channel between tile columns 0 and 1
      - event counters and snapshot register
    * - ``rast_sync``
      - top
@@ -911,7 +915,7 @@ holds, and the tile columns and rows are then aligned to the routing tracks of t
    * - channel
      - 153.300 to 163.296
      - 9.996
-     - repeaters only
+     - register ring, ring reset synchronizer, counters, repeaters
    * - tile column 1
      - 163.296 to 268.596
      - 105.3
@@ -919,7 +923,7 @@ holds, and the tile columns and rows are then aligned to the routing tracks of t
    * - centre column
      - 268.596 to 302.724
      - 34.128
-     - merge, ring station, configuration, counters, reset synchronizers, clock entry
+     - merge, east lanes' credit registers, core reset synchronizer, clock entry
    * - tile column 2
      - 302.724 to 408.024
      - 105.3

@@ -43,7 +43,7 @@ module rast_depth #(
     end
   end
 
-  // round half up and clamp to 24-bit unorm
+  // round half up and clamp to the 24-bit code
   always_comb begin
     for (int q = 0; q < QUADS; q++) begin
       quad_value[q] = value + 49'($signed(offset[q]));

@@ -51,7 +51,7 @@ export HOLD_SLACK_MARGIN = 15
 # leakage recovery and the last repair, in ps
 # Both time the routed tile as sign-off does (extracted parasitics read for each corner, the committed SDC read
 # after the tree), so their margins are small. The pop paths into the queue pointers leave hold only a few ps
-# beside their setup, so the last repair holds 3 ps there rather than the flat top's 4 to 6.
+# beside their setup, so the last repair keeps a hold margin of 3 ps, the same as the top's.
 export RECOVER_SETUP_MARGIN = 5
 export RECOVER_HOLD_MARGIN = 8
 export ECO_SETUP_MARGIN = 5
