@@ -97,8 +97,10 @@ set ring_requests [get_cells {u_ring.u_commit_req_sync.stage1* u_ring.u_snapshot
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_requests
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_requests
 
-# The shadows stay still from the commit request until its acknowledge, and the core loads them only in
-# a cycle qualified by the synchronised request, so the path needs a bound but no hold check.
+# The core loads the shadows only in a cycle qualified by the synchronised commit request. Ring writes to
+# them are refused from the request until the ring side sees the acknowledge fall, and a ring reset clears
+# them one ring clock after it drops the request, when the core has stopped loading because clk runs at least
+# four times as fast as ring_clk. The path therefore needs a bound but no hold check.
 set shadows [get_cells u_ring.shadow_*]
 set active_config [get_cells {u_ring.cfg_* u_ring.status_mask_error*}]
 set_max_delay 1000 -ignore_clock_latency -from $shadows -to $active_config

@@ -328,6 +328,11 @@ A commit loads the active configuration from the shadows with the block empty.
 4. The ring side sees the synchronized acknowledge and drops the request. The core sees the request low and
    drops the acknowledge. The ring side sees the acknowledge low, and bit 0 reads 0.
 
+The ring side counts an acknowledge only within its own handshake, from the request until it first sees the
+acknowledge low after dropping the request. An acknowledge seen at any other time changes nothing. Bit 0 keeps
+reading 0, shadow writes are accepted, and a write of 1 to bit 0 raises a new request. Such an acknowledge
+comes from a commit that the core repeats after a core reset (section Core reset alone).
+
 Every record accepted before ``prim_ready`` fell is processed with the old configuration, and every record
 accepted after the load with the new one. No primitive is in the block at the load.
 
@@ -344,6 +349,8 @@ A snapshot copies the counters without stopping traffic.
    at that edge returns the old values.
 4. The core drops the acknowledge when it sees the request low, and bit 1 reads 0 once the ring side sees the
    acknowledge low.
+
+The ring side counts the snapshot acknowledge only within its own handshake, as it does the commit's.
 
 Counters
 --------
@@ -596,6 +603,12 @@ had already seen the acknowledge, nothing is repeated, and the active configurat
 until the next commit. Which of the two happens for a commit acknowledged in the last two ring clocks before
 the reset is free.
 
+The ring side may end its handshake on the acknowledge from before the reset while the core repeats the load.
+The repeat then loads the same shadows, because the core loads only while it sees the request high and that
+ends before the ring side accepts a shadow write again. The repeat's acknowledge falls within three ``clk``
+cycles after the request drops, and the ring side does not count it (section Commit). Bit 0 reads 0 from the
+end of the handshake until a new write of 1, and the next commit loads.
+
 The synchronized reset lasts at least four clocks. A pulse on ``rst_n`` that fewer than four ``clk`` edges
 sample low, down to a single edge, holds the synchronized reset for exactly four clocks. The tiles
 register the reset once more, so without the stretch a one-clock reset would clear the dispatch and merge
@@ -634,8 +647,10 @@ synchronized reset was asserted, so packets sampled in that time are dropped.
 Traffic on ``clk`` continues. A commit pending in the core is withdrawn. If the core had not loaded, it does
 not load and ``prim_ready`` returns. If the load happened before the core saw the request fall, it loaded
 whole shadows, because the shadows change only one ring clock after the request falls. A pending snapshot is
-withdrawn and captures nothing. Because the synchronized ring reset lasts at least four ring clocks, the core
-has dropped both acknowledges before the ring side leaves reset.
+withdrawn and captures nothing. Because the synchronized ring reset lasts at least four ring clocks and
+``clk`` runs at least four times as fast as ``ring_clk``, the core has dropped both acknowledges before the
+ring side leaves reset. An acknowledge that the ring side sees after the reset belongs to no request of its
+own and counts for nothing.
 
 The synchronized ring reset releases after the second ``ring_clk`` edge that samples ``ring_rst_n`` high, or
 four ring clocks after it asserted, whichever is later. Register 3 bits 2 and 3 show the core's error bits

@@ -708,8 +708,8 @@ at least four clocks of that domain, however short the pulse.
        synchronizer
      - snapshot register, snapshot acknowledge and its request synchronizer, everything on ``ring_clk``
    * - ring (``ring_rst_n``)
-     - station output, commit and snapshot requests (first cycle), shadows (one ring clock later),
-       counter read registers, ring-side synchronizers
+     - station output, commit and snapshot requests and their acknowledge phases (first cycle), shadows (one
+       ring clock later), counter read registers, ring-side synchronizers
      - everything on ``clk``
 
 What each reset alone does at the ports is specified in *Kilcullen-RAST interface*.
@@ -750,13 +750,16 @@ Clock-domain crossings
      - held data, qualified by the synchronized snapshot acknowledge
 
 The held data have long settling windows. A shadow is written at least one ring clock (10 ns) before the
-commit request rises, because each packet carries one register. It stays still until the handshake ends,
-because writes to the shadows are refused while a commit is pending. When a ring reset withdraws the
-request, the core stops loading within three ``clk`` cycles, at least 7 ns before the shadows clear. The
-snapshot register is loaded in the clock in which the acknowledge rises and is captured at least two ring
-clocks (20 ns) later, and it changes only at the next snapshot. The data paths of both crossings are
-therefore bounded by a maximum delay of one ``clk`` period (1.0 ns) with no hold check, and so are the paths
-into the first flop of each synchronizer.
+commit request rises, because each packet carries one register. Writes to the shadows are refused while a
+commit is pending, from the request until the ring side sees the acknowledge low, and the core loads them only
+in a clock in which it sees the request high. A ring reset ends the handshake without an acknowledge. The
+request drops in the reset's first ring clock and the shadows clear one ring clock later, so the crossing
+needs ``clk`` to run at least four times as fast as ``ring_clk``. The core then stops loading within three
+``clk`` cycles, and those cycles with the 1.0 ns bound fit inside one ring clock (at the rated clocks it stops
+at least 7 ns before the shadows clear). The snapshot register is loaded in the clock in which the acknowledge
+rises and is captured at least two ring clocks (20 ns) later, and it changes only at the next snapshot. The
+data paths of both crossings are therefore bounded by a maximum delay of one ``clk`` period (1.0 ns) with no
+hold check, and so are the paths into the first flop of each synchronizer.
 
 Floorplan
 =========
@@ -878,8 +881,16 @@ the wrong RTL bits. None of them changes a port, a register's function or a cycl
      - the copies taken out again; the gates read the held reset as before bc195c3
      - top-14's sign-off failed ``crossings``: the copies load from the synchronizer's first stage, the form
        that DR-27 of the design review had refused
+   * - ``rast_ring``
+     - each handshake of the ring side waits for its synchronized acknowledge to fall in a phase of its own,
+       and counts an acknowledge only while its request is high or in that phase
+     - the bench run ``commit_reset``: a core reset just after the ring side sampled the commit acknowledge
+       made the core acknowledge the still-high request again after the ring side had ended the handshake,
+       so that register 3 bit 0 read 1 again and the next commit was lost
 
-Neither of the last two changes a port, a register's function or a cycle count at the ports.
+Neither the fourth nor the fifth change alters a port, a register's function or a cycle count at the ports.
+The last one changes what register 3 reads, and which commit loads, only after a commit repeated by a core
+reset (*Kilcullen-RAST interface*, section Core reset alone).
 
 Top outline
 -----------

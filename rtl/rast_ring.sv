@@ -41,6 +41,8 @@ module rast_ring (
   logic         snapshot_req;
   logic         commit_ack_ring;
   logic         snapshot_ack_ring;
+  logic         commit_ending;
+  logic         snapshot_ending;
   logic [1:0]   error_ring;
   logic [127:0] snapshot_copy;
 
@@ -102,8 +104,12 @@ module rast_ring (
   );
 
   // station
-  assign commit_pending = commit_req | commit_ack_ring;
-  assign snapshot_pending = snapshot_req | snapshot_ack_ring;
+  // A handshake is pending while its request is high and, after the request drops on the acknowledge, until the
+  // synchronized acknowledge reads low once. An acknowledge seen outside those two phases belongs to no request
+  // of the ring side and counts for nothing: the core repeats a commit after a core reset if it still sees the
+  // request, and the ring side may have ended the handshake on the acknowledge from before the reset.
+  assign commit_pending = commit_req | (commit_ending & commit_ack_ring);
+  assign snapshot_pending = snapshot_req | (snapshot_ending & snapshot_ack_ring);
   assign serve = ring_in_valid & ~ring_in_ack & (ring_in_hops == 4'd0);
   assign refuse = ring_in_write & commit_pending & (ring_in_reg <= 3'd2);
   assign register_write = serve & ring_in_write & ~refuse;
@@ -167,11 +173,11 @@ module rast_ring (
     end
   end
 
-  // commit and snapshot requests
+  // commit and snapshot requests, each with the phase that waits for its acknowledge to fall
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n)
       commit_req <= 1'b0;
-    else if (commit_ack_ring)
+    else if (commit_req && commit_ack_ring)
       commit_req <= 1'b0;
     else if (register_write && ring_in_reg == 3'd3 && ring_in_data[0] && !commit_pending)
       commit_req <= 1'b1;
@@ -179,11 +185,29 @@ module rast_ring (
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n)
+      commit_ending <= 1'b0;
+    else if (commit_req && commit_ack_ring)
+      commit_ending <= 1'b1;
+    else if (!commit_ack_ring)
+      commit_ending <= 1'b0;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n)
       snapshot_req <= 1'b0;
-    else if (snapshot_ack_ring)
+    else if (snapshot_req && snapshot_ack_ring)
       snapshot_req <= 1'b0;
     else if (register_write && ring_in_reg == 3'd3 && ring_in_data[1] && !snapshot_pending)
       snapshot_req <= 1'b1;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      snapshot_ending <= 1'b0;
+    else if (snapshot_req && snapshot_ack_ring)
+      snapshot_ending <= 1'b1;
+    else if (!snapshot_ack_ring)
+      snapshot_ending <= 1'b0;
   end
 
   // snapshot capture, once per handshake

@@ -43,9 +43,14 @@ reason = "ring reset pin, asynchronous to ring_clk, into its two-stage synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.commit_req", "u_ring.snapshot_req"]
+from = ["u_ring.commit_req"]
 gated_by = ["u_core_reset.stage2", "u_core_reset.history_n", "u_core_reset.stretch"]
-reason = "commit and snapshot requests, level signals of a four-phase handshake from ring_clk into clk; the stages clear on the synchronized core reset, stretched to four clocks"
+reason = "commit request, a level of a four-phase handshake from ring_clk into clk; the stages clear on the synchronized core reset, stretched to four clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.snapshot_req"]
+reason = "snapshot request, a level of a four-phase handshake from ring_clk into clk; the stages have no reset, so that the snapshot acknowledge can follow the request down during a core reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -62,7 +67,7 @@ reason = "sticky status levels read on the ring; each bit has its own synchroniz
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.shadow_x_min", "u_ring.shadow_x_max", "u_ring.shadow_y_min", "u_ring.shadow_y_max", "u_ring.shadow_lane_enable"]
-reason = "the shadows are held while the commit request is high, and the core loads them only on the synchronized request"
+reason = "the core loads the shadows only on the synchronized commit request; ring writes to them are refused from the request until the ring side sees the acknowledge fall, and a ring reset clears them one ring clock after it drops the request, when the core has stopped loading because clk runs at least four times as fast as ring_clk"
 
 [[crossing]]
 scheme = "qualified"
