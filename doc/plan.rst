@@ -884,9 +884,9 @@ the wrong RTL bits. None of them changes a port, a register's function or a cycl
    * - ``rast_ring``
      - each handshake of the ring side waits for its synchronized acknowledge to fall in a phase of its own,
        and counts an acknowledge only while its request is high or in that phase
-     - the bench run ``commit_reset``: a core reset just after the ring side sampled the commit acknowledge
-       made the core acknowledge the still-high request again after the ring side had ended the handshake,
-       so that register 3 bit 0 read 1 again and the next commit was lost
+     - the commit sweep of the bench run ``core_reset``: a core reset just after the ring side sampled the
+       commit acknowledge made the core acknowledge the still-high request again after the ring side had ended
+       the handshake, so that register 3 bit 0 read 1 again and the next commit was lost
 
 Neither the fourth nor the fifth change alters a port, a register's function or a cycle count at the ports.
 The last one changes what register 3 reads, and which commit loads, only after a commit repeated by a core

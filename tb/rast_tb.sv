@@ -233,6 +233,26 @@ module rast_tb;
   logic [31:0] snapshot_value [4];
   bit snapshot_known = 1'b1;
 
+  // commit sweep state
+  localparam int SweepSlots = 64;
+  localparam int SweepPoints = 266;
+  bit fail_later = 1'b0;
+  int failures = 0;
+  string fail_where = "";
+  bit ready_fell = 1'b0;
+  bit pulse_done = 1'b1;
+  ring_packet_t sweep_sent [SweepSlots];
+  int sweep_tags [SweepSlots];
+  int sweep_owner [SweepSlots];
+  int sweep_pushed = 0;
+  int sweep_checked = 0;
+  bit zero_seen = 1'b1;
+  bit fresh = 1'b0;
+  int handshake_edge = -1;
+  int failures_seen = 0;
+  string point_where [SweepPoints];
+  bit point_failed [SweepPoints];
+
   function automatic logic [31:0] next_random(ref logic [31:0] state);
     logic [31:0] value;
     value = state;
@@ -269,8 +289,13 @@ module rast_tb;
     return $sformatf("%0d.%03d", milli / 1000, milli % 1000);
   endfunction
 
+  // a sweep counts its failures and goes on to the next point
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s", reason);
+    $display("BENCH FAIL %s%s", fail_where, reason);
+    if (fail_later) begin
+      failures++;
+      return;
+    end
     $fatal(1, "%s", reason);
   endtask
 
@@ -1453,6 +1478,296 @@ module rast_tb;
     join_none
   endtask
 
+  // commit under a core reset: x 50 to 500, x 7000 to 9000, lane 2 alone
+  localparam logic [31:0] ScissorWest = 32'h01f4_0032;
+  localparam logic [31:0] ScissorEast = 32'h2328_1b58;
+  localparam logic [31:0] SweepMask = 32'h0000_0004;
+
+  // one pixel's triangle with flat depth, which yields one quad of one pixel
+  function automatic logic [255:0] pixel_record(int x, int y, logic [23:0] depth, logic [15:0] ident);
+    logic [255:0] record;
+
+    record = '0;
+    record[0 +: 24] = 24'(256 * x + 64);
+    record[24 +: 24] = 24'(256 * y + 64);
+    record[48 +: 24] = 24'(256 * x + 224);
+    record[72 +: 24] = 24'(256 * y + 64);
+    record[96 +: 24] = 24'(256 * x + 64);
+    record[120 +: 24] = 24'(256 * y + 224);
+    record[208 +: 32] = {8'd0, depth};
+    record[240 +: 16] = ident;
+    return record;
+  endfunction
+
+  function automatic logic [63:0] pixel_quad(int x, int y, logic [23:0] depth, logic [15:0] ident);
+    logic [3:0] mask;
+
+    mask = 4'b0001 << (x % 2 + 2 * (y % 2));
+    return {1'b1, ident[8:0], depth, mask, 13'(y / 2), 13'(x / 2)};
+  endfunction
+
+  function automatic bit inside_x(int x, logic [31:0] scissor_x);
+    return x >= int'(scissor_x[13:0]) && x <= int'(scissor_x[29:16]);
+  endfunction
+
+  // a pixel in each scissor, in one beat, the one outside scissor_x first
+  task automatic send_pixels(input logic [31:0] scissor_x);
+    int xs [2];
+    int y;
+    logic [23:0] depth;
+    west_entry_t entry;
+
+    xs[0] = 300 + prim_total % 2;
+    xs[1] = 8000 + prim_total / 2 % 2;
+    if (inside_x(xs[0], scissor_x)) begin
+      xs[0] = xs[1];
+      xs[1] = 300 + prim_total % 2;
+    end
+    y = 40 + prim_total % 1001;
+
+    entry = '0;
+    entry.valid = 2'b11;
+    entry.first = 32'(prim_total);
+    entry.second = 32'(prim_total + 1);
+    for (int k = 0; k < 2; k++) begin
+      depth = 24'(next_random(plan_seed));
+      prim_record[prim_total] = pixel_record(xs[k], y, depth, 16'(prim_total));
+      prim_first[prim_total] = quad_total;
+      prim_quads[prim_total] = 0;
+      if (inside_x(xs[k], scissor_x)) begin
+        prim_quads[prim_total] = 1;
+        out_words[quad_total + 1] = pixel_quad(xs[k], y, depth, 16'(prim_total));
+        quad_owner[quad_total] = prim_total;
+        quad_total++;
+      end
+      prim_total++;
+      prim_first[prim_total] = quad_total;
+    end
+    west_queue.push_back(entry);
+  endtask
+
+  // prim_ready low for a commit, not for the core reset
+  initial begin
+    forever begin
+      @(negedge clk);
+      #(period_ns * 0.2);
+      if (prim_ready === 1'b0 && !core_sync_reset && edge_count - reset_last_active_edge > 2)
+        ready_fell = 1'b1;
+    end
+  end
+
+  // With no core reset during the handshake, the acknowledge crosses into the ring side twice, through two
+  // flops each time, and the request drops in between, so bit 0 reads 0 no sooner than the sixth edge after
+  // the commit write. Five is checked, on the commit that follows the reset.
+  task automatic handshake_end(input int edge_index);
+    if (handshake_edge >= 0 && sweep_checked - handshake_edge < 5)
+      fail($sformatf("commit pending for only %0d edges, ended at edge %0d", sweep_checked - handshake_edge,
+                     edge_index));
+    handshake_edge = -1;
+  endtask
+
+  // edge 0 commits the shadows, which hold the active scissor, and every edge after it reads register 3 except
+  // for the write of the other scissor and its commit. a point starts at a rising ring edge and returns at one
+  // with its last read still in flight, so that the next point follows at once and checks that read.
+  task automatic commit_under_reset(input int point, input int position, input int low_clocks,
+                                    input bit fixed_edges);
+    ring_packet_t packet;
+    ring_packet_t result;
+    logic [31:0] target;
+    string order;
+    int start;
+    int slot;
+    int write_at;
+    int commit_edge;
+    bit mine;
+    bit written;
+    bit loaded;
+    bit probed;
+    bit finished;
+    longint probe_clock;
+
+    target = shadow[0] == ScissorWest ? ScissorEast : ScissorWest;
+    if (fixed_edges)
+      order = "write at edges 4 and 5";
+    else
+      order = "write after bit 0 read 0";
+    point_where[point] = $sformatf("commit sweep, rst_n low %0d clocks after the commit edge for %0d clocks, %s: ",
+                                   position, low_clocks, order);
+    start = sweep_pushed;
+    write_at = fixed_edges ? start + 4 : -1;
+    commit_edge = -1;
+    written = 1'b0;
+    loaded = 1'b0;
+    probed = 1'b0;
+    finished = 1'b0;
+    probe_clock = -1;
+
+    // reset pulse, counted from edge 0
+    pulse_done = 1'b0;
+    fork
+      begin
+        @(posedge ring_clk);
+        repeat (position) core_tick();
+        rst_n = 1'b0;
+        repeat (low_clocks) core_tick();
+        rst_n = 1'b1;
+        pulse_done = 1'b1;
+      end
+    join_none
+
+    while (!finished) begin
+      // results in edge order, the first one possibly of the point before
+      while (sweep_checked < sweep_pushed && ring_done_tag >= sweep_tags[sweep_checked % SweepSlots]) begin
+        slot = sweep_checked % SweepSlots;
+        packet = sweep_sent[slot];
+        result = ring_result[sweep_tags[slot] % RingSlots];
+        mine = sweep_owner[slot] == point;
+        fail_where = point_where[sweep_owner[slot]];
+        failures_seen = failures;
+        if (ring_result_dropped[sweep_tags[slot] % RingSlots])
+          fail($sformatf("packet of edge %0d dropped", sweep_checked - start));
+        if (packet.write && packet.index == 3'd3) begin
+          if (result.ack !== 1'b1)
+            fail($sformatf("commit write at edge %0d returned ack %0d", sweep_checked - start, result.ack));
+          if (zero_seen) begin
+            fresh = 1'b1;
+            if (mine && written) begin
+              commit_edge = sweep_checked;
+              handshake_edge = sweep_checked;
+            end
+          end
+          zero_seen = 1'b0;
+        end else if (packet.write) begin
+          // an accepted write shows that no commit is pending, as a read of 0 would
+          if (result.ack === 1'b1) begin
+            handshake_end(sweep_checked - start);
+            written = 1'b1;
+            zero_seen = 1'b1;
+            shadow[0] = target;
+          end else if (zero_seen) begin
+            fail($sformatf("write of register 0 at edge %0d refused after bit 0 read 0", sweep_checked - start));
+          end
+        end else begin
+          if (result.data[31:1] !== 31'd0)
+            fail($sformatf("register 3 reads %h at edge %0d", result.data, sweep_checked - start));
+          if (fresh && result.data[0] !== 1'b1)
+            fail($sformatf("bit 0 reads 0 at edge %0d, right after a commit write that found none pending",
+                           sweep_checked - start));
+          else if (zero_seen && result.data[0] !== 1'b0)
+            fail($sformatf("bit 0 reads 1 again at edge %0d with no write of 1 since it read 0",
+                           sweep_checked - start));
+          fresh = 1'b0;
+          zero_seen = result.data[0] === 1'b0;
+          if (zero_seen)
+            handshake_end(sweep_checked - start);
+          if (mine && zero_seen && commit_edge >= 0)
+            loaded = 1'b1;
+          if (mine && zero_seen && !written && write_at < sweep_checked)
+            write_at = sweep_pushed;
+        end
+        if (failures != failures_seen)
+          point_failed[sweep_owner[slot]] = 1'b1;
+        fail_where = point_where[point];
+        sweep_checked++;
+      end
+
+      // primitives once the commit holds the west port, and their quads
+      failures_seen = failures;
+      if (commit_edge >= 0 && !probed && (ready_fell || sweep_pushed > commit_edge + 4)) begin
+        if (!ready_fell)
+          fail($sformatf("prim_ready stayed high after the commit write at edge %0d", commit_edge - start));
+        send_pixels(target);
+        probed = 1'b1;
+      end
+      if (probed && probe_clock < 0 && next_prim == prim_total)
+        probe_clock = edge_count;
+      if (loaded && probe_clock >= 0 && pulse_done) begin
+        if (owed_quads() <= 0) begin
+          finished = 1'b1;
+        end else if (edge_count - probe_clock > 60) begin
+          fail($sformatf("%0d quads missing %0d clocks after the primitives went in", owed_quads(),
+                         edge_count - probe_clock));
+          finished = 1'b1;
+        end
+      end
+      if (!finished && sweep_pushed - start == 48) begin
+        fail_later = 1'b0;
+        fail($sformatf("no end after 48 edges (written %0d, commit edge %0d, loaded %0d)", written,
+                       commit_edge - start, loaded));
+      end
+      if (failures != failures_seen)
+        point_failed[point] = 1'b1;
+
+      // next packet
+      if (!finished) begin
+        if (sweep_pushed == start || sweep_pushed == write_at + 1)
+          packet = make_packet(1'b1, 3'd3, 32'h1, 4'd0, 1'b0);
+        else if (sweep_pushed == write_at)
+          packet = make_packet(1'b1, 3'd0, target, 4'd0, 1'b0);
+        else
+          packet = make_packet(1'b0, 3'd3, next_random(ring_seed), 4'd0, 1'b0);
+        slot = sweep_pushed % SweepSlots;
+        sweep_sent[slot] = packet;
+        sweep_owner[slot] = point;
+        ring_push(packet, RingKeep, sweep_tags[slot]);
+        sweep_pushed++;
+
+        @(posedge ring_clk);
+        if (packet.write && packet.index == 3'd3 && sweep_pushed - 1 > start)
+          ready_fell = 1'b0;
+      end
+    end
+
+    // a failed point leaves the quad stream out of step
+    if (point_failed[point]) begin
+      repeat (40) core_tick();
+      exp_ptr = prim_first[next_prim];
+      @(posedge ring_clk);
+    end
+    fail_where = "";
+  endtask
+
+  task automatic commit_reset_sweep();
+    ring_packet_t result;
+    int point;
+    int failed_points;
+
+    config_commit({SweepMask, ScissorReset, ScissorWest});
+    send_pixels(ScissorWest);
+    drain();
+
+    // even lengths write at fixed edges, odd ones after the read of 0
+    fail_later = 1'b1;
+    point = 0;
+    @(posedge ring_clk);
+    for (int position = 4; position <= 22; position++)
+      for (int low_clocks = 1; low_clocks <= 14; low_clocks++) begin
+        point_failed[point] = 1'b0;
+        commit_under_reset(point, position, low_clocks, low_clocks % 2 == 0);
+        point++;
+      end
+
+    // the last read
+    wait (ring_done_tag >= sweep_tags[(sweep_pushed - 1) % SweepSlots]);
+    result = ring_result[sweep_tags[(sweep_pushed - 1) % SweepSlots] % RingSlots];
+    if (result.data[0] !== 1'b0) begin
+      fail_where = point_where[point - 1];
+      fail("bit 0 reads 1 again at the last edge");
+      point_failed[point - 1] = 1'b1;
+      fail_where = "";
+    end
+    fail_later = 1'b0;
+
+    failed_points = 0;
+    for (int index = 0; index < point; index++)
+      if (point_failed[index])
+        failed_points++;
+    if (failed_points > 0)
+      fail($sformatf("commit sweep: %0d of %0d points failed", failed_points, point));
+    $display("commit sweep: %0d points passed, rst_n low 4 to 22 clocks after the commit edge for 1 to 14 clocks",
+             point);
+  endtask
+
   // op list
   task automatic push_idle(int cycles);
     west_entry_t entry;
@@ -1699,6 +2014,9 @@ module rast_tb;
       else
         stuck = 0;
       last_progress = progress;
+      // the watchdog ends a sweep too
+      if (stuck >= 20000 || edge_count > 2000000)
+        fail_later = 1'b0;
       if (stuck >= 20000)
         fail($sformatf("watchdog: nothing moved for %0d clocks at clock %0d (%0d of %0d primitives, %0d of %0d quads)",
                        stuck, edge_count, next_prim, prim_total, exp_ptr, quad_total));
@@ -1726,6 +2044,13 @@ module rast_tb;
     if (test_name == "ring")
       ring_register_tests();
     run_ops();
+
+    // the commit under a core reset, swept with quad_ready high
+    if (test_name == "core_reset") begin
+      settle();
+      force_qready_high = 1'b1;
+      commit_reset_sweep();
+    end
 
     // every quad out, nothing more after it
     settle();
