@@ -1208,7 +1208,9 @@ run compares every quad record with the model and the counters after each snapsh
      -
    * - ``core_reset``
      - core reset in traffic, with a beat offered in reset and right after it, and resets of one, two and
-       three clocks in mid-traffic
+       three clocks in mid-traffic; then a core reset swept over a commit (falling 4 to 22 clocks after the
+       commit's ring edge, 1 to 14 clocks long), with register 3 read at every ring edge and a shadow write and
+       commit on two consecutive edges once bit 0 reads 0, whose scissor must reach the quads
      -
    * - ``ring``
      - ring traffic, ring reset, writes during a pending commit, ring resets of one, two and three ring
