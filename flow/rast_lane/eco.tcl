@@ -59,7 +59,9 @@ proc driver_chain {iterm} {
 # The reset and lane_enable registers (ECO_BRANCH_REGISTERS) sit behind the 14 delay buffers that latency balancing put on the
 # free-running branch, so they are clocked about 60 ps after the mean of the port registers, against a limit of
 # 50. The first eight buffers from the port take SLVT, which clocks both registers about 27 ps earlier at SS and
-# 7 ps earlier at FF. The earlier clock also mends the hold misses at lane_enable.
+# 7 ps earlier at FF. The earlier clock also mends the hold misses at lane_enable. Where hold at those registers
+# is still within the margin, the next buffers take SLVT one at a time (about 1 ps each at FF), while their setup
+# stays within its margin: the same checkout built on another machine left -0.2 ps at lane_enable after eight.
 set branch_swaps 8
 set branch {}
 set branch_registers [expr {[info exists ::env(ECO_BRANCH_REGISTERS)] ? $::env(ECO_BRANCH_REGISTERS) : ""}]
@@ -85,6 +87,40 @@ foreach inst [lrange $branch 0 [expr {min($branch_swaps, [llength $branch]) - 1}
   if {$twin eq "NULL"} continue
   puts "eco: clock buffer [$inst getName] to [$twin getName]"
   $inst swapMaster $twin
+  incr clock_swaps
+}
+
+# worst slack of one kind (max or min) at the inputs of the branch registers
+proc branch_slack {registers kind} {
+  set worst 1e30
+  foreach register $registers {
+    foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == input"] {
+      set slack [get_property $pin slack_$kind]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+sta::delays_invalid
+foreach inst [lrange $branch $branch_swaps end] {
+  set hold [branch_slack $branch_registers min]
+  if {$hold >= $hold_margin} break
+  set twin [faster_twin $inst L SL]
+  if {$twin eq "NULL"} continue
+  set master [$inst getMaster]
+  $inst swapMaster $twin
+  sta::delays_invalid
+  set setup [branch_slack $branch_registers max]
+  if {$setup < $setup_margin} {
+    $inst swapMaster $master
+    sta::delays_invalid
+    puts [format "eco: clock buffer %s kept, setup at the branch registers would read %.2f ps" [$inst getName] $setup]
+    break
+  }
+  puts [format "eco: clock buffer %s to %s (branch hold %.2f ps before)" [$inst getName] [$twin getName] $hold]
   incr clock_swaps
 }
 
