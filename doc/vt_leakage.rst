@@ -13,15 +13,17 @@ below; the tables are committed as it wrote them.
 rast_lane
 =========
 
-From run lane-13, the tile of build-1: a clean clone of commit a765b65 built by ``make signoff`` (8 threads),
-measured with ``make check-vt-lane`` in the same build. The table is ``doc/vt_mix_lane.rst``:
+From run lane-15, the tile built from commit 10fe6b8 on a machine of 15 cores (8 threads), measured with
+``make check-vt-lane`` on its databases. The table is ``doc/vt_mix_lane.rst``:
 
 .. include:: vt_mix_lane.rst
 
-Recovery leaves 5,667 more RVT cells and takes 20.6% off the leakage at SS (273.3 to 216.9 uW) for 3.2 ps of
-setup at SS. The last repair then meets hold at FF (-3.5 to +3.7 ps); its counts show eight more SLVT cells,
-eight fewer LVT cells and no added cell. The final database meets both targets (85.2% RVT, 0.3% SLVT) and
-timing at both corners.
+Timing repair on this build left 20.7% SLVT cells in the routed database. Recovery takes 8,659 cells back to
+RVT and 65.7% off the leakage at SS (745.7 to 255.7 uW) for 5.6 ps of setup at SS. The last repair then meets
+hold at FF (-7.4 to +3.2 ps); its counts show 13 more SLVT cells, 13 fewer LVT cells and no added cell. The final
+database meets both targets (82.9% RVT, 1.8% SLVT) and timing at both corners. The same checkout built on a
+2.0 GHz machine (lane-13) gave 0.8% SLVT before recovery, 273.3 to 216.9 uW and 85.2% RVT in the final
+database.
 
 rast_top
 ========

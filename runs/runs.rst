@@ -438,6 +438,36 @@ says otherwise.
      - -
      - -
      - ``build1.rst``
+   * - lane-14
+     - 390e365 (tile RTL unchanged since a765b65), on a machine with AMD EPYC cores
+     - GDS, views, sign-off (8 threads, 1 h 24 min to the views with other work beside it; sign-off 3 threads)
+     - +5.0 (sign-off)
+     - 0
+     - -0.2 (sign-off, FF, ``lane_enable`` scan input)
+     - 0
+     - 0 (sign-off ``drc`` pass)
+     - as lane-10
+     - ``top20.rst``
+   * - lane-15
+     - lane-14's recovered database through the ECO of 10fe6b8
+     - GDS, views, sign-off (SIGNOFF PASS)
+     - +5.0 (sign-off)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc`` pass)
+     - as lane-10
+     - ``top20.rst``
+   * - top-20
+     - fa21d36 (``rast_ring`` handshake change), lane-14's views to global routing, lane-15's after
+     - GDS, sign-off (setup ECO stopped; 12 threads)
+     - -15.81 (after the tree); -19.98 (global route); -6.37 (routed); -31.4 (sign-off)
+     - -0.671 (global route); -0.080 (sign-off)
+     - -19.69 (after the tree); +19.81 (global route, FF); +3.3 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc`` pass)
+     - -
+     - ``top20.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.
 

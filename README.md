@@ -13,37 +13,41 @@ The picture is the routed lane tile of run lane-7 (105.03 um square): the input 
 where the bus pins are, setup and the block test across the middle, and the quad queue along the east edge
 where the merge pins are.
 
-![rast_top routed, cells coloured by unit](runs/top17_units.png)
+![rast_top routed, cells coloured by unit](runs/top20_units.png)
 
-The routed top of run top-17 (533.952 x 222.480 um), with routing hidden and each unit's cells in a colour of
+The routed top of run top-20 (533.952 x 222.480 um), with routing hidden and each unit's cells in a colour of
 their own: the SRAM columns and the input unit in the west, the ring and counters in the channel between tile
 columns 0 and 1, the eight tiles in two rows about the spine, the merge in the centre column, and the output
 FIFO along the east edge.
 
 **The design is not signed off.** The specification, the model, the RTL and the bench are complete, and the
-bench meets the throughput and latency targets. The lane tile is signed off. Build-1 (`runs/build1.rst`) ran
-`make signoff` on a clean clone of commit a765b65: its tile, run lane-13, repeats lane-12 to the digit and
-reads SIGNOFF PASS (28 checks passed, +5.3 ps of setup at SS, +3.7 ps of hold at FF), under the release bars
-too (`signoff run --release`), and the tile's own checks and the read-back of its hand-off views pass. The
-same build's top, run top-19, was stopped in detailed routing to end the session: on this machine the tile took
-2 h 26 min to its views against 1 h 0 min for lane-12, and detailed routing 2.6 times as long. Through the
-clock tree top-19 repeats top-17's figures exactly (4,305 hold buffers, +1.10 ps setup, -18.33 ps hold), and
-through global routing top-18's (-63.83 ps at the stage's end, the same repeater moves).
+bench meets the throughput and latency targets. The lane tile is signed off: run lane-15 (`runs/top20.rst`),
+built from this checkout's flow, reads SIGNOFF PASS (28 checks passed, +5.0 ps of setup at SS, +3.2 ps of hold
+at FF), and its scan shift and Vt check pass. The tile built from the same files on a machine of another CPU
+type differs from detailed routing on: lane-13 (build-1 on a 2.0 GHz Xeon, `runs/build1.rst`) read +5.3 and
++3.7 ps and passed the release bars too, while lane-14 (this session's machine) left -0.2 ps of hold at one
+scan input of `lane_enable`, which the tile's ECO now mends by taking more of the free-running branch's clock
+buffers to SLVT (10fe6b8, lane-15).
 
-The top misses setup at SS by a few picoseconds on the merge loop between tiles. Run top-18
-(`runs/top18.rst`) is top-17's tree database routed again with repeater moves in the global-route hook
-(`flow/rast_top/repeater_moves.tcl`), built at commits 5135dc4 and 7d70855 on 12 threads (2 h 20 min from the
-tree database). Top-17's miss into `u_lane7` (-17.5 ps at sign-off) spent its time on wire: repeaters off the
-line from their drivers to the tile's pin, and weak gates driving them over 40 um. Top-18 routed without
-overflow, converged in nine passes, and read -20.5 ps routed and -2.33 ps after the ECOs in the flow's final
-report, against -27.3 and -17.5 ps on top-17, with hold met (+3.57 ps at FF). Its sign-off run did not end:
-the machine was shut down and the databases were lost with it. The last signed-off top is top-17 (SIGNOFF
-FAIL on `slack` alone, at dd0a0e4).
+The top was built again as run top-20 after the change to `rast_ring` below, from an empty top folder.
+It routed without overflow, converged in 14 passes of detailed routing and read -6.37 ps at SS once routed
+(top-18: -20.46 ps) and -5.95 ps after leakage recovery, with hold met (+3.32 ps at FF). The slew ECO's four
+halfway repeaters then cost 25 ps: -31.40 ps into `u_lane1/head_pop[1]` and `[3]`. Its sign-off
+(`signoff run --record`, 12 jobs, at commit 10fe6b8 with the records of this session uncommitted) reads SIGNOFF
+FAIL: 27 checks pass, `drc` and `lvs` among them; `slack` is open at -31.4 ps (5 endpoints, TNS -0.080 ns,
+hold +3.3 ps at FF), and `clocks` fails on port skew, 57.1 ps against 50 at `u_output.store_data[3][105]` (77
+of 1,831 port registers over), which passed on top-17.
+
+The top misses setup at SS by a few picoseconds on the merge loop between tiles. Before top-20, the best top
+was run top-18 (`runs/top18.rst`), top-17's tree database routed again with repeater moves in the global-route
+hook (`flow/rast_top/repeater_moves.tcl`): -20.5 ps routed and -2.33 ps after the ECOs in the flow's final
+report, with hold met (+3.57 ps at FF); its sign-off run did not end, because the machine was shut down. The
+last signed-off top before top-20 is top-17 (SIGNOFF FAIL on `slack` alone, -17.5 ps, at dd0a0e4).
 
 Three attempts on the setup miss are recorded: sizing on the routed top-17 (-19.9 ps once routed), repeater
 moves on the routed top-17 (+5.0 ps at the estimate, -30.9 ps once routed), and the same moves at global route
 (top-18, -2.33 ps). The moves work before detailed routing and fail after it, because a moved repeater's long
-net is routed again among the spine's finished wires. What remains on top-18's worst path is a repeater
+net is routed again among the spine's finished wires. What remained on top-18's worst path was a repeater
 15.4 um off its line and the launching tile's clock, 40.2 ps after the capturing tile's (12.8 ps credited as
 common path).
 
@@ -53,7 +57,12 @@ RTL freeze was declared at commit 1c56c9b: the tile is 105.03 um square and the 
 222.480 um. Two top-level changes followed at a174f80 for placed timing, and one in the tile at e835ae0 for the
 register check, each with its report (see the RTL freeze section of the specification). None of them changes a
 port, a register's function or a cycle count. The port reset copies of bc195c3 and their removal at 6af5539
-followed, each with its report there; top-17 and top-18 are built from the RTL of 6af5539.
+followed, each with its report there; top-17 and top-18 are built from the RTL of 6af5539. One more top-level
+change, in `rast_ring` at fa21d36, mends the commit handshake after a core reset: the ring side now counts an
+acknowledge only within its own handshake, so that a commit repeated by a core reset can no longer make
+register 3 bit 0 read 1 again and lose the next commit. The bench run `core_reset` sweeps that case (97 of its
+266 points fail on the RTL before the change, none after it). The tile is unchanged, and the top is built
+again from the changed RTL (run top-20, `runs/top20.rst`).
 
 ## Targets and results
 
@@ -71,8 +80,8 @@ and are estimates until the top is signed off.
 | sustained quads, more than two quads each | at least 4.0 per clock | 4.000 | bench `test=quads`, a174f80 |
 | latency, input handshake to first quad, idle block | at most 18 clocks | 17 | bench `test=latency`, a174f80 |
 | single enabled lane | about 0.4 to 0.5 primitives per clock | 0.502 | bench `test=masks`, a174f80 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | RTL of bc195c3 with the bench of 9f28480 (mutants-6); top-17's sign-off at dd0a0e4 passes `mutants` |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches | mutants-6 (`runs/bench_mutants.rst`) |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | RTL of fa21d36 with the bench of 390e365 (`signoff run --only lock,design,bench,coverage,mutants`, `runs/top20.rst`) |
+| coverage | 90% of lines and branches | 100% of lines (968), 100% of branches (278) | the same run as the mutants, fa21d36 and 390e365 |
 | core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -17.5 ps (sign-off, 4 merge loop inputs of `u_lane7`, TNS -0.033 ns), -8.6 ps in flat timing; top -2.33 ps in the flow's final report (`u_lane1/head_pop[3]`, TNS -0.002 ns, no sign-off) | lane-13; top-17; top-18 |
 | placed slack, both levels | at least -50 ps | tile -14.5 ps; top -0.4 ps, in flat timing with the routed tile -0.4 ps and the merge loop +21.1 ps | lane-7; top-4 |
 | hold at FF | at least 0 | tile +3.7 ps (sign-off); top +4.8 ps (sign-off, after the ECO's 11 hold buffers); top +3.57 ps in the flow's final report (9 buffers) | lane-13; top-17; top-18 |
@@ -99,8 +108,13 @@ Closed:
   fast and typical Liberty, netlist, SPEF, SDC, GDS) built by `make`, and SIGNOFF PASS on lane-9
   (`runs/lane9.rst`), lane-10 and lane-12, and on lane-13, built by `make signoff` from a clean clone of
   a765b65, where the release bars pass too and its scan shift, Vt check, floorplan check and the read-back of its
-  hand-off views pass (`runs/build1.rst`).
-- The tile's Vt and leakage summary before and after recovery, from lane-13 (`doc/vt_leakage.rst`).
+  hand-off views pass (`runs/build1.rst`); and on lane-15, with its scan shift and Vt check (`runs/top20.rst`).
+- The tile's Vt and leakage summary before and after recovery, from lane-15 (`doc/vt_leakage.rst`).
+- The commit handshake after a core reset (fa21d36): a core reset just after the ring side sampled the commit
+  acknowledge made the core acknowledge the request twice, so that register 3 bit 0 read 1 again after reading 0
+  and the next commit was lost. Each ring-side handshake now counts an acknowledge only within itself. The bench
+  run `core_reset` sweeps the reset over a commit at 266 points: 97 fail on the RTL before the change, none
+  after it, and mutants and coverage pass their bars on the changed RTL (`runs/top20.rst`).
 - The top's detailed routing on the changed floorplan: converged to no violation in top-9 to top-18
   (`runs/top9.rst`, `runs/top10.rst`, `runs/top11.rst`, `runs/top12.rst`, `runs/top14.rst`, `runs/top17.rst`,
   `runs/top18.rst`),
@@ -142,29 +156,36 @@ Closed:
 - CI (`.ci/run`, which calls `make ci`).
 
 Open (each miss also stands in `signoff/pending`):
-- The top's setup at SS, on the merge loop between tiles. The last signed-off top, top-17 (built at 7c980c6,
-  signed off at dd0a0e4), misses by -17.5 ps on four inputs of `u_lane7` and passes every other check. Top-18
-  reads -2.33 ps in the flow's final report, from `u_lane6/head_valid[0]` into `u_lane1/head_pop[3]`, with hold
-  met; its sign-off was lost with the machine. Three attempts are recorded above. A fourth would take up the
-  tiles' clock: each tile's pin has a branch of its own from the root's first buffer, so a path between tiles
-  is credited only that buffer as common path, and the derates act on both branches (`u_lane6`'s pin 40.2 ps
-  after `u_lane1`'s, 12.8 ps credited). A trial at the tree (`runs/tile_trunk_trial.rst`) hung the four tile
-  chains on one trunk: paths between the halves gained 2.5 to 3.2 ps and paths within the east half lost 2.5,
-  so it is not in the flow; with the tiles' own pin buffers and one inner balancing stage taken out and two
-  trunk stages, paths between the halves gained 4.8 to 5.9 ps (`u_lane6` into `u_lane1` +5.9) and the east
-  pairs lost 0.5 ps at the estimate, with 45 ps of hold left into the tiles at FF: the next change to the
-  tree's hook. The global-route hook's
-  test could weigh slew as well (its moves left one slew miss whose repair cost 0.85 ps on this path).
-- Flat timing of top-17 fails on the same loop: setup -8.6 ps at SS into `u_lane7`; every other figure passes
-  (the top's own paths +5.3 ps setup, hold +4.8 ps at FF). Flat timing of top-18 was not read.
-- The top's Vt check: the mix meets its targets on top-17 (79.7% RVT, 1.9% SLVT in the final database), and
-  the check fails on the setup miss above. The floorplan figures pass on top-17, and scan shift passes through
-  all 21 of its chains.
-- One build of both levels within a session: on this session's machine the tile alone took 2 h 26 min to its
-  views, and the top's placement 37 min against 18 min for top-17's synthesis, floorplan and placement together
-  (build-1), so `make signoff` does not end within a session there; on lane-12's machine the tile took 1 h 0 min.
-- The top's timing views (`make views-top`) have not been built from a top routed on the current views.
-- Release 1.0: not made, because no build of one commit has reached the top's sign-off (see Release below).
+- The top's setup at SS, on the merge loop between tiles. Top-20 (`runs/top20.rst`) routed at -6.37 ps and
+  read -5.95 ps after recovery, and the slew ECO's four halfway repeaters then cost 25 ps on the nets they
+  were put on: -31.40 ps into `u_lane1/head_pop[1]` and `[3]`, through `eco_slew_3`. Sign-off reads the same -31.4 ps. The best
+  flow figure remains top-18's -2.33 ps (`u_lane6/head_valid[0]` into `u_lane1/head_pop[3]`), whose sign-off
+  was lost with its machine, and the last signed-off top before top-20 is top-17 (-17.5 ps). Three attempts
+  are recorded above. Two changes are ready to try next: the slew ECO's repeaters timed before they are kept,
+  as the global-route hook's halfway repeaters are (top-20's hook took its six out again), and the tiles'
+  clock on a common trunk (`runs/tile_trunk_trial.rst`): each tile's pin has a branch of its own from the
+  root's first buffer, so a path between tiles is credited only that buffer as common path; with two trunk
+  stages and shorter branches, paths between the halves gained 4.8 to 5.9 ps and the east pairs lost 0.5 ps at
+  the estimate, with 45 ps of hold left into the tiles at FF. That trial's script
+  (`flow/rast_top/trial_tile_trunk.tcl`) is outside the build; it runs on a tree database of the RTL of a765b65
+  (top-19) and was written at commit d5e7e64.
+- Flat timing: top-20 fails at -25.7 ps at SS on the same loop (`make check-flat-timing`); the top's own paths read +3.7 ps
+  setup at SS and +24.4 ps hold at SS.
+- The top's Vt check: the mix meets its targets on top-20 (79.6% RVT, 2.4% SLVT in the final database, hold +3.3 ps at
+  FF), and the check fails on the setup miss (-31.4 ps). The floorplan figures pass on top-20, and scan shift
+  passes through all of its chains.
+- The commit sweep's limits: `clk` and `ring_clk` keep one phase (the ring period is exactly ten clocks), so the
+  reset moves in whole clocks; in the order that waits for bit 0 to read 0, the write comes two ring edges after
+  that read; the scissor is checked on x only, with lane 2 alone; the snapshot handshake has no sweep of its
+  own, and its ending phase is reached only by the existing runs.
+- The tile does not repeat to the digit across machines of different CPU types (lane-13 and lane-14 differ from
+  detailed routing on), so a figure names its run and machine.
+- The top's clock at the port registers: port skew 57.1 ps against 50 on top-20's output FIFO (`clocks`).
+- The top's setup ECO was stopped on top-20 to leave the session time for the sign-off, so top-20's final
+  database is the slew and hold ECO's; the stage keeps its own result only when it routes better.
+- The top's timing views (`make views-top`) have not been built from top-20.
+- Release 1.0: not made, because no build of one commit has reached the top's sign-off with SIGNOFF PASS (see
+  Release below).
 
 ## Release
 
