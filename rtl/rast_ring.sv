@@ -64,14 +64,14 @@ module rast_ring (
   logic         status_mask_error;
 
   // crossings into the core
+  // Both are left out of core reset, so each acknowledge can follow its request down during a core reset.
   rast_sync u_commit_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (commit_req),
     .q     (commit_req_core)
   );
 
-  // left out of core reset, so the snapshot acknowledge can follow the request down during a core reset
   rast_sync u_snapshot_req_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -105,9 +105,8 @@ module rast_ring (
 
   // station
   // A handshake is pending while its request is high and, after the request drops on the acknowledge, until the
-  // synchronized acknowledge reads low once. An acknowledge seen outside those two phases belongs to no request
-  // of the ring side and counts for nothing: the core repeats a commit after a core reset if it still sees the
-  // request, and the ring side may have ended the handshake on the acknowledge from before the reset.
+  // synchronized acknowledge reads low once. The core raises each acknowledge once for each request, and the
+  // acknowledge falls only after the request, so the acknowledge that ends a request always belongs to it.
   assign commit_pending = commit_req | (commit_ending & commit_ack_ring);
   assign snapshot_pending = snapshot_req | (snapshot_ending & snapshot_ack_ring);
   assign serve = ring_in_valid & ~ring_in_ack & (ring_in_hops == 4'd0);
@@ -223,17 +222,20 @@ module rast_ring (
   // commit in the core
   // block_empty must stay low while prim_ready is still high, because the registered ready can take one more
   // beat after commit_hold rises.
+  // The acknowledge has no reset: it rises only with a load out of reset and always falls with the request, so
+  // a core reset neither ends a handshake nor lets the core acknowledge a request twice.
   assign commit_hold = commit_req_core & ~commit_ack;
-  assign commit_take = commit_hold & block_empty;
+  assign commit_take = rst_n & commit_hold & block_empty;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commit_ack <= 1'b0;
+    commit_ack <= commit_req_core & (commit_ack | commit_take);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       commit_load <= 1'b0;
-    end else begin
-      commit_ack <= commit_req_core & (commit_ack | commit_take);
+    else
       commit_load <= commit_take;
-    end
   end
 
   // active configuration
