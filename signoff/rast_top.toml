@@ -43,14 +43,8 @@ reason = "ring reset pin, asynchronous to ring_clk, into its two-stage synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.commit_req"]
-gated_by = ["u_core_reset.stage2", "u_core_reset.history_n", "u_core_reset.stretch"]
-reason = "commit request, a level of a four-phase handshake from ring_clk into clk; the stages clear on the synchronized core reset, stretched to four clocks"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.snapshot_req"]
-reason = "snapshot request, a level of a four-phase handshake from ring_clk into clk; the stages have no reset, so that the snapshot acknowledge can follow the request down during a core reset"
+from = ["u_ring.commit_req", "u_ring.snapshot_req"]
+reason = "commit and snapshot requests, levels of four-phase handshakes from ring_clk into clk; the stages have no reset, so that each acknowledge can follow its request down during a core reset"
 
 [[crossing]]
 scheme = "synchroniser"

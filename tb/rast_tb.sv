@@ -200,6 +200,7 @@ module rast_tb;
   bit commit_guard = 1'b0;
   realtime commit_guard_from = 0.0;
   bit first_access_pending = 1'b0;
+  int first_access_expected = 2;
   longint reset_last_active_edge = 0;
   int first_access_worst = 0;
   longint west_waits = 0;
@@ -240,6 +241,7 @@ module rast_tb;
   int failures = 0;
   string fail_where = "";
   bit ready_fell = 1'b0;
+  longint ready_fell_edge = 0;
   bit pulse_done = 1'b1;
   ring_packet_t sweep_sent [SweepSlots];
   int sweep_tags [SweepSlots];
@@ -662,13 +664,14 @@ module rast_tb;
     beat_active = 1'b0;
     progress++;
 
-    // prim_ready rises one clock after the release, so a waiting beat transfers at the second edge
+    // prim_ready rises one clock after the release, so a waiting beat transfers at the second edge; a commit
+    // pending in the core through the reset loads in the first clock after it and delays that by one clock
     if (first_access_pending) begin
       first_access_pending = 1'b0;
       first_access_worst = int'(edge_count - reset_last_active_edge);
-      if (edge_count - reset_last_active_edge != 2)
-        fail($sformatf("record waiting through a core reset taken %0d clocks after the release, expected 2",
-                       edge_count - reset_last_active_edge));
+      if (edge_count - reset_last_active_edge != first_access_expected)
+        fail($sformatf("record waiting through a core reset taken %0d clocks after the release, expected %0d",
+                       edge_count - reset_last_active_edge, first_access_expected));
     end
   endtask
 
@@ -1453,8 +1456,8 @@ module rast_tb;
              low_clocks, records_total - records_before, transfers_total - transfers_before);
   endtask
 
-  // A commit waits behind the stalled east port when the core reset comes, so the core repeats it after the
-  // reset. The shadows hold the reset configuration, which keeps the stream the same whether or not it does.
+  // A commit waits behind the stalled east port when the core reset comes, so the core loads it in the first
+  // clock after the reset. The shadows hold the reset configuration, which keeps the stream the same.
   task automatic commit_before_reset();
     force_qready_low = 1'b1;
     ring_write(0, ScissorReset, 1'b1);
@@ -1551,8 +1554,11 @@ module rast_tb;
     forever begin
       @(negedge clk);
       #(period_ns * 0.2);
-      if (prim_ready === 1'b0 && !core_sync_reset && edge_count - reset_last_active_edge > 2)
+      if (prim_ready === 1'b0 && !core_sync_reset && edge_count - reset_last_active_edge > 2) begin
+        if (!ready_fell)
+          ready_fell_edge = edge_count;
         ready_fell = 1'b1;
+      end
     end
   end
 
@@ -1768,6 +1774,248 @@ module rast_tb;
              point);
   endtask
 
+  // Commit restart sweep. A write of 1 to bit 0 at ring edge R0 commits the unchanged shadows, which the core loads
+  // at once; rst_n falls 2 to 20 clocks after R0, for 1 to 13 clocks. With the east port stalled, one beat brings a
+  // primitive out of contract and a primitive with one quad as soon as the reset has released, and bit 0 is written
+  // 1 again at one of the ring edges R1 to R9; every other edge reads register 3. Once prim_ready has fallen
+  // after that write with the quad's primitive accepted before, bit 0 must read 1 and prim_ready stay low while
+  // the quad is owed. The first read of 0 after the fall must show the contract error cleared by the load if the
+  // out-of-contract primitive was accepted before prim_ready fell, and set if after. If prim_ready never falls
+  // after the write, because it found a commit still pending, bit 0 is written 1 again once it has read 0. A write
+  // that follows a read of 0 raises a request, and bit 0 must read 1 for the four edges after it.
+  localparam int RestartWrites = 9;
+  int restart_tags [$];
+  bit restart_writes [$];
+  bit restart_expect_one [$];
+  bit restart_after_held [$];
+  bit restart_ended = 1'b0;
+  bit restart_error_expected = 1'b0;
+  bit restart_last_zero = 1'b0;
+  int restart_edges [$];
+  int restart_fresh_until = -1;
+
+  // a triangle 17 pixels wide, a box of more than four quads on the x axis
+  function automatic logic [255:0] contract_record(int x, int y, logic [15:0] ident);
+    logic [255:0] record;
+
+    record = '0;
+    record[0 +: 24] = 24'(256 * x + 64);
+    record[24 +: 24] = 24'(256 * y + 64);
+    record[48 +: 24] = 24'(256 * (x + 16) + 224);
+    record[72 +: 24] = 24'(256 * y + 64);
+    record[96 +: 24] = 24'(256 * x + 64);
+    record[120 +: 24] = 24'(256 * y + 224);
+    record[240 +: 16] = ident;
+    return record;
+  endfunction
+
+  // one beat: the primitive out of contract, then one pixel inside scissor_x
+  task automatic send_contract_pair(input logic [31:0] scissor_x, output int contract_prim);
+    int x;
+    int y;
+    logic [23:0] depth;
+    west_entry_t entry;
+
+    x = int'(scissor_x[13:0]) + 2 + prim_total % 2;
+    y = 40 + prim_total % 1001;
+    entry = '0;
+    entry.valid = 2'b11;
+    entry.first = 32'(prim_total);
+    entry.second = 32'(prim_total + 1);
+    contract_prim = prim_total;
+    prim_record[prim_total] = contract_record(x, y + 2, 16'(prim_total));
+    prim_first[prim_total] = quad_total;
+    prim_quads[prim_total] = 0;
+    prim_total++;
+    prim_first[prim_total] = quad_total;
+    depth = 24'(next_random(plan_seed));
+    prim_record[prim_total] = pixel_record(x, y, depth, 16'(prim_total));
+    prim_quads[prim_total] = 1;
+    out_words[quad_total + 1] = pixel_quad(x, y, depth, 16'(prim_total));
+    quad_owner[quad_total] = prim_total;
+    quad_total++;
+    prim_total++;
+    prim_first[prim_total] = quad_total;
+    west_queue.push_back(entry);
+  endtask
+
+  task automatic restart_results();
+    ring_packet_t result;
+
+    while (restart_tags.size() > 0 && ring_done_tag >= restart_tags[0]) begin
+      result = ring_result[restart_tags[0] % RingSlots];
+      if (ring_result_dropped[restart_tags[0] % RingSlots])
+        fail("ring packet dropped");
+      if (restart_writes[0]) begin
+        if (result.ack !== 1'b1)
+          fail($sformatf("write of register 3 returned ack %0d", result.ack));
+        // after a read of 0 the write raises a request, and each acknowledge edge crosses two ring flops
+        if (restart_last_zero)
+          restart_fresh_until = restart_edges[0] + 4;
+        restart_last_zero = 1'b0;
+      end else begin
+        if (restart_edges[0] <= restart_fresh_until && result.data[0] !== 1'b1)
+          fail($sformatf("bit 0 reads 0 at R%0d, %0d edges after a write of 1 that found no commit pending",
+                         restart_edges[0], restart_edges[0] + 4 - restart_fresh_until));
+        if (result.data[31:3] !== 29'd0 || result.data[1] !== 1'b0)
+          fail($sformatf("register 3 reads %h", result.data));
+        if (restart_expect_one[0] && result.data[0] !== 1'b1)
+          fail($sformatf("bit 0 reads 0 at clock %0d while prim_ready is held for a commit and a quad is owed",
+                         edge_count));
+        if (restart_after_held[0] && result.data[0] === 1'b0 && !restart_ended) begin
+          restart_ended = 1'b1;
+          if (result.data[2] !== restart_error_expected)
+            fail($sformatf("bit 0 reads 0 at clock %0d with the contract error at %0d, expected %0d", edge_count,
+                           result.data[2], restart_error_expected));
+        end
+        restart_last_zero = result.data[0] === 1'b0;
+      end
+      void'(restart_tags.pop_front());
+      void'(restart_edges.pop_front());
+      void'(restart_writes.pop_front());
+      void'(restart_expect_one.pop_front());
+      void'(restart_after_held.pop_front());
+    end
+  endtask
+
+  task automatic commit_restart(input int position, input int low_clocks, input int write_edge_first);
+    ring_packet_t packet;
+    int tag;
+    int edge_index;
+    int write_edge;
+    int held_edge;
+    int writes_done;
+    int contract_prim;
+    bit sent;
+    bit held;
+    bit guarded;
+    bit write_now;
+
+    fail_where = $sformatf("commit restart, rst_n low %0d clocks after R0 for %0d clocks, second write served at R%0d: ",
+                           position, low_clocks, write_edge_first);
+    edge_index = 0;
+    write_edge = -1;
+    contract_prim = -1;
+    held_edge = -1;
+    writes_done = 0;
+    sent = 1'b0;
+    held = 1'b0;
+    guarded = 1'b0;
+    restart_ended = 1'b0;
+    restart_fresh_until = -1;
+    force_qready_low = 1'b1;
+
+    pulse_done = 1'b0;
+    fork
+      begin
+        repeat (2) @(posedge ring_clk);
+        repeat (position) core_tick();
+        rst_n = 1'b0;
+        repeat (low_clocks) core_tick();
+        rst_n = 1'b1;
+        pulse_done = 1'b1;
+      end
+    join_none
+
+    while (!(restart_ended && owed_quads() == 0 && pulse_done)) begin
+      restart_results();
+
+      // the beat once the reset has released, and prim_ready held for the request
+      if (pulse_done && !sent) begin
+        send_contract_pair(shadow[0], contract_prim);
+        sent = 1'b1;
+      end
+      // the commit waits for the quad only if its primitive was accepted before prim_ready fell
+      if (write_edge >= 0 && !held && ready_fell) begin
+        held = 1'b1;
+        held_edge = edge_index;
+        restart_error_expected = !(next_prim > contract_prim && accept_edge[contract_prim] < ready_fell_edge);
+        guarded = next_prim > contract_prim + 1 && accept_edge[contract_prim + 1] < ready_fell_edge;
+        commit_guard_from = $realtime;
+        commit_guard = guarded;
+      end
+      if (held && edge_index >= held_edge + 4)
+        force_qready_low = 1'b0;
+
+      // the writes: a packet pushed here is served at ring edge R(edge_index); the second write again once bit 0
+      // has read 0 with prim_ready never held for it
+      write_now = 1'b0;
+      if (edge_index == 0 || edge_index == write_edge_first)
+        write_now = 1'b1;
+      if (write_edge >= 0 && !held && edge_index > write_edge + 12 && restart_last_zero) begin
+        if (writes_done >= 2)
+          fail("prim_ready did not fall for a commit written after bit 0 read 0");
+        write_now = 1'b1;
+      end
+      if (edge_index == 60)
+        fail($sformatf("no end after 60 ring edges (held %0d, ended %0d, %0d quads owed)", held, restart_ended,
+                       owed_quads()));
+      if (edge_index == 60)
+        break;
+
+      if (write_now)
+        packet = make_packet(1'b1, 3'd3, 32'h1, 4'd0, 1'b0);
+      else
+        packet = make_packet(1'b0, 3'd3, next_random(ring_seed), 4'd0, 1'b0);
+      ring_push(packet, RingKeep, tag);
+      restart_tags.push_back(tag);
+      restart_edges.push_back(edge_index);
+      restart_writes.push_back(write_now);
+      restart_expect_one.push_back(guarded && owed_quads() > 0);
+      restart_after_held.push_back(held);
+      @(posedge ring_clk);
+      edge_index++;
+      if (write_now && edge_index > 1) begin
+        write_edge = edge_index;
+        writes_done++;
+        ready_fell = 1'b0;
+      end
+    end
+
+    // the reads still in flight
+    while (restart_tags.size() > 0) begin
+      @(posedge ring_clk);
+      restart_results();
+    end
+    commit_guard = 1'b0;
+    force_qready_low = 1'b0;
+    if (!held)
+      fail("prim_ready never fell for a commit");
+    fail_where = "";
+  endtask
+
+  task automatic commit_restart_sweep();
+    int points;
+    int failures_before;
+    int failed_points;
+
+    drain();
+    fail_later = 1'b1;
+    points = 0;
+    failed_points = 0;
+    @(posedge ring_clk);
+    for (int position = 2; position <= 20; position += 2)
+      for (int low_clocks = 1; low_clocks <= 13; low_clocks += 3)
+        for (int write_edge_first = 1; write_edge_first <= RestartWrites; write_edge_first++) begin
+          failures_before = failures;
+          commit_restart(position, low_clocks, write_edge_first);
+          if (failures != failures_before) begin
+            failed_points++;
+            // a failed point leaves the quad stream out of step
+            force_qready_low = 1'b0;
+            repeat (60) core_tick();
+            exp_ptr = prim_first[next_prim];
+            @(posedge ring_clk);
+          end
+          points++;
+        end
+    fail_later = 1'b0;
+    if (failed_points > 0)
+      fail($sformatf("commit restart sweep: %0d of %0d points failed", failed_points, points));
+    $display("commit restart sweep: %0d points passed, rst_n low 2 to 20 clocks after R0 for 1 to 13 clocks, second write at R1 to R%0d",
+             points, RestartWrites);
+  endtask
+
   // op list
   task automatic push_idle(int cycles);
     west_entry_t entry;
@@ -1858,6 +2106,7 @@ module rast_tb;
             core_reset_clocks = payload[7:0] == 8'd0 ? 16 : int'(payload[7:0]);
             core_tick();
             first_access_pending = 1'b1;
+            first_access_expected = mark_resets == 1 ? 3 : 2;
             rst_n = 1'b0;
             fork
               begin
@@ -2050,6 +2299,7 @@ module rast_tb;
       settle();
       force_qready_high = 1'b1;
       commit_reset_sweep();
+      commit_restart_sweep();
     end
 
     // every quad out, nothing more after it
