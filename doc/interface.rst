@@ -319,19 +319,19 @@ A commit loads the active configuration from the shadows with the block empty.
 1. A write of 1 to bit 0 of register 3 with no commit pending raises the commit request at the ring edge that
    serves it. Bit 0 reads 1 from then until step 4 ends.
 2. The core sees the request through two ``clk`` flops. While the request is high and the acknowledge low, the
-   commit is pending in the core, and ``prim_ready`` is low in each following clock. The core waits until the
+   commit is pending in the core, and ``prim_ready`` is low in each following clock, in a core reset as well. The core waits until the
    block is empty (west input register and buffer, bus register, every lane, merge and output FIFO).
-3. In one clock the core loads the scissor and mask from the shadows. A zero mask keeps the old mask and sets
+3. In one clock out of core reset the core loads the scissor and mask from the shadows. A zero mask keeps the old mask and sets
    the mask error, and any other mask clears it. The contract error is cleared. The dispatch and merge
    pointers are loaded with the lowest enabled lane of the resulting mask. The acknowledge rises at the same
    edge.
 4. The ring side sees the synchronized acknowledge and drops the request. The core sees the request low and
    drops the acknowledge. The ring side sees the acknowledge low, and bit 0 reads 0.
 
-The ring side counts an acknowledge only within its own handshake, from the request until it first sees the
-acknowledge low after dropping the request. An acknowledge seen at any other time changes nothing. Bit 0 keeps
-reading 0, shadow writes are accepted, and a write of 1 to bit 0 raises a new request. Such an acknowledge
-comes from a commit that the core repeats after a core reset (section Core reset alone).
+The core raises the acknowledge once for each request: it rises only with a load and falls only after the
+core sees the request low, and a core reset leaves it as it is (section Core reset alone). The ring side drops
+the request only on an acknowledge seen while the request is high, so each handshake ends on its own
+acknowledge, never on one that rose before its request.
 
 Every record accepted before ``prim_ready`` fell is processed with the old configuration, and every record
 accepted after the load with the new one. No primitive is in the block at the load.
@@ -350,7 +350,8 @@ A snapshot copies the counters without stopping traffic.
 4. The core drops the acknowledge when it sees the request low, and bit 1 reads 0 once the ring side sees the
    acknowledge low.
 
-The ring side counts the snapshot acknowledge only within its own handshake, as it does the commit's.
+The snapshot acknowledge, like the commit's, rises once for each request (section Snapshot during a core
+reset).
 
 Counters
 --------
@@ -592,22 +593,19 @@ From then on
 reset. Beats that transferred before then are lost with the rest of the block's content. A primitive may have
 sent some of its quads, and the rest are not sent.
 
-During the reset the core side clears everything except the snapshot register and the snapshot acknowledge.
-The active configuration returns to the whole surface and mask 0xff, whatever the shadows hold. The ring side
+During the reset the core side clears everything except the snapshot register, the commit and snapshot
+acknowledges and the synchronizers of the two requests. The active configuration returns to the whole surface
+and mask 0xff, whatever the shadows hold. The ring side
 keeps serving packets, registers 0 to 2 keep the shadows, and register 3 bits 2 and 3 read 0 within three
 ring clocks.
 
-A commit pending at the reset is repeated after it. The commit acknowledge is cleared and the request
-synchronizer restarts, so a request that is still high is seen again and loads the shadows. If the ring side
-had already seen the acknowledge, nothing is repeated, and the active configuration stays at its reset value
-until the next commit. Which of the two happens for a commit acknowledged in the last two ring clocks before
-the reset is free.
-
-The ring side may end its handshake on the acknowledge from before the reset while the core repeats the load.
-The repeat then loads the same shadows, because the core loads only while it sees the request high and that
-ends before the ring side accepts a shadow write again. The repeat's acknowledge falls within three ``clk``
-cycles after the request drops, and the ring side does not count it (section Commit). Bit 0 reads 0 from the
-end of the handshake until a new write of 1, and the next commit loads.
+A commit that the core loaded before the reset is not repeated. Its acknowledge stays high through the reset
+and falls when the core sees the request low, so the handshake ends as it would without the reset, and the
+active configuration stays at its reset value until the next commit. A commit that is pending in the core at
+the reset, or whose request arrives during it, stays pending, and the core loads it in the first clock after
+the release, when the block is empty. A repeated load would need a second acknowledge for the same request,
+which the ring side could not tell from the first when the reset falls between its samples of the
+acknowledge, and which could end the next request early.
 
 The synchronized reset lasts at least four clocks. A pulse on ``rst_n`` that fewer than four ``clk`` edges
 sample low, down to a single edge, holds the synchronized reset for exactly four clocks. The tiles
@@ -618,9 +616,9 @@ no ``clk`` edge samples low is ignored.
 The synchronized reset releases after the second ``clk`` edge that samples ``rst_n`` high, or four clocks
 after it asserted, whichever is later. ``prim_ready``
 rises one clock later, so a beat offered in the first clock after the release is accepted at the end of the
-second. ``quad_valid`` stays low until the first quad arrives. With a commit still requested, ``prim_ready``
-stays high for two clocks and then falls for the repeated commit. Records accepted in those two clocks are
-processed with the reset configuration.
+second. ``quad_valid`` stays low until the first quad arrives. With a commit pending in the core, ``prim_ready``
+rises one clock later still, after the load, so a beat offered in the first clock after the release is
+accepted at the end of the third, and every record is processed with the loaded configuration.
 
 Ring reset alone
 ----------------
@@ -649,8 +647,7 @@ not load and ``prim_ready`` returns. If the load happened before the core saw th
 whole shadows, because the shadows change only one ring clock after the request falls. A pending snapshot is
 withdrawn and captures nothing. Because the synchronized ring reset lasts at least four ring clocks and
 ``clk`` runs at least four times as fast as ``ring_clk``, the core has dropped both acknowledges before the
-ring side leaves reset. An acknowledge that the ring side sees after the reset belongs to no request of its
-own and counts for nothing.
+ring side leaves reset.
 
 The synchronized ring reset releases after the second ``ring_clk`` edge that samples ``ring_rst_n`` high, or
 four ring clocks after it asserted, whichever is later. Register 3 bits 2 and 3 show the core's error bits

@@ -704,9 +704,9 @@ at least four clocks of that domain, however short the pulse.
      - keeps
    * - core (``rst_n``)
      - input buffer, dispatch and credits, every lane, merge, output FIFO, counters, active configuration
-       (whole surface, mask 0xff), contract and mask errors, commit acknowledge and commit request
-       synchronizer
-     - snapshot register, snapshot acknowledge and its request synchronizer, everything on ``ring_clk``
+       (whole surface, mask 0xff), contract and mask errors
+     - snapshot register, commit and snapshot acknowledges and their request synchronizers, everything on
+       ``ring_clk``
    * - ring (``ring_rst_n``)
      - station output, commit and snapshot requests and their acknowledge phases (first cycle), shadows (one
        ring clock later), counter read registers, ring-side synchronizers
@@ -724,11 +724,7 @@ Clock-domain crossings
      - from
      - to
      - scheme
-   * - commit request
-     - ``ring_clk``
-     - ``clk``
-     - ``rast_sync``, cleared by the core reset
-   * - snapshot request
+   * - commit and snapshot requests
      - ``ring_clk``
      - ``clk``
      - ``rast_sync``, not reset
@@ -887,10 +883,18 @@ the wrong RTL bits. None of them changes a port, a register's function or a cycl
      - the commit sweep of the bench run ``core_reset``: a core reset just after the ring side sampled the
        commit acknowledge made the core acknowledge the still-high request again after the ring side had ended
        the handshake, so that register 3 bit 0 read 1 again and the next commit was lost
+   * - ``rast_ring`` (commit 8677c09)
+     - the commit acknowledge and its request synchronizer left out of the core reset, as the snapshot's
+       are: the core acknowledges each request once, a commit loaded before a core reset is not repeated, and
+       one pending through the reset loads in the first clock after it
+     - the commit restart sweep of the bench run ``core_reset``: the acknowledge of the load repeated after a
+       core reset reached the ring side after its ending phase had closed, and ended the next commit one ring
+       clock after its request, which the core withdrew with the block full and nothing loaded
 
 Neither the fourth nor the fifth change alters a port, a register's function or a cycle count at the ports.
-The last one changes what register 3 reads, and which commit loads, only after a commit repeated by a core
-reset (*Kilcullen-RAST interface*, section Core reset alone).
+The last two change only what happens to a commit around a core reset: what register 3 reads, which commit
+loads, and, with a commit pending through the reset, the clock in which ``prim_ready`` first rises after it
+(*Kilcullen-RAST interface*, section Core reset alone).
 
 Top outline
 -----------
@@ -1210,7 +1214,12 @@ run compares every quad record with the model and the counters after each snapsh
      - core reset in traffic, with a beat offered in reset and right after it, and resets of one, two and
        three clocks in mid-traffic; then a core reset swept over a commit (falling 4 to 22 clocks after the
        commit's ring edge, 1 to 14 clocks long), with register 3 read at every ring edge and a shadow write and
-       commit on two consecutive edges once bit 0 reads 0, whose scissor must reach the quads
+       commit on two consecutive edges once bit 0 reads 0, whose scissor must reach the quads; then a core
+       reset swept over a commit that loads at once (2 to 20 clocks after the edge that serves it, 1 to 13
+       clocks long), a primitive out of contract and one with a quad held at the stalled east port, and a
+       second commit written at each of the nine ring edges after the first: once ``prim_ready`` falls for
+       it, bit 0 must read 1 and ``prim_ready`` stay low until the quad has left, and the load must clear
+       the contract error
      -
    * - ``ring``
      - ring traffic, ring reset, writes during a pending commit, ring resets of one, two and three ring
