@@ -74,7 +74,10 @@ eco_begin $block
 # database (3 threads): it warned that it had no estimated parasitics (EST-0027), put 4 buffers on other nets and
 # left all 7 pins as they were. So each pin over its limit gets a stronger driver of the same function and Vt,
 # timed again on the same wires, up to four rounds; a tile's output, which cannot be resized, gets a buffer beside
-# it that takes the net's loads.
+# it that takes the net's loads. A driver may grow once in each round. A load still over its limit with the
+# strongest driver gets a repeater halfway along its wire only where its setup slack at SS is at least
+# repeat_keep: in run top-20 four such repeaters on tile inputs of the merge loop cost 25 ps of setup at SS
+# (-5.95 ps to -31.40 ps), more than any slew miss they mended.
 proc eco_slew_pins {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -112,7 +115,7 @@ proc eco_slew_buffer {net loads x y} {
   incr ::slew_count
   return $name
 }
-set upsized {}
+set repeat_keep 40
 set repeated {}
 for {set round 0} {$round < 4 && [sta::max_slew_violation_count] > 0} {incr round} {
   set done {}
@@ -150,11 +153,10 @@ for {set round 0} {$round < 4 && [sta::max_slew_violation_count] > 0} {incr roun
       puts [format "eco hold: slew at %s (%.1f ps): %s beside the tile's output" $name $slack $buffer]
       continue
     }
-    # first a stronger driver; a load still over its limit after that sits behind too much wire, and gets a
-    # repeater halfway along it
+    # first a stronger driver; a load still over its limit with the strongest sits behind too much wire, and
+    # gets a repeater halfway along it if it has the setup slack for one
     set stronger [eco_stronger [$inst getMaster]]
-    if {![dict exists $upsized $key] && $stronger ne "NULL"} {
-      dict set upsized $key 1
+    if {$stronger ne "NULL"} {
       puts [format "eco hold: slew at %s (%.1f ps): %s from %s to %s" $name $slack [$inst getName] \
         [[$inst getMaster] getName] [$stronger getName]]
       $inst swapMaster $stronger
@@ -162,6 +164,13 @@ for {set round 0} {$round < 4 && [sta::max_slew_violation_count] > 0} {incr roun
     }
     if {[$iterm isOutputSignal] || [dict exists $repeated $name]} {
       puts [format "eco hold: slew at %s (%.1f ps): left" $name $slack]
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup < $repeat_keep} {
+      puts [format "eco hold: slew at %s (%.1f ps) keeps %s ps of setup, too little for a repeater: left" $name \
+        $slack $setup]
+      dict set repeated $name 1
       continue
     }
     dict set repeated $name 1
