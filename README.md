@@ -57,12 +57,15 @@ RTL freeze was declared at commit 1c56c9b: the tile is 105.03 um square and the 
 222.480 um. Two top-level changes followed at a174f80 for placed timing, and one in the tile at e835ae0 for the
 register check, each with its report (see the RTL freeze section of the specification). None of them changes a
 port, a register's function or a cycle count. The port reset copies of bc195c3 and their removal at 6af5539
-followed, each with its report there; top-17 and top-18 are built from the RTL of 6af5539. One more top-level
-change, in `rast_ring` at fa21d36, mends the commit handshake after a core reset: the ring side now counts an
-acknowledge only within its own handshake, so that a commit repeated by a core reset can no longer make
-register 3 bit 0 read 1 again and lose the next commit. The bench run `core_reset` sweeps that case (97 of its
-266 points fail on the RTL before the change, none after it). The tile is unchanged, and the top is built
-again from the changed RTL (run top-20, `runs/top20.rst`).
+followed, each with its report there; top-17 and top-18 are built from the RTL of 6af5539. Two more top-level
+changes, both in `rast_ring`, mend the commit handshake around a core reset. At fa21d36 the ring side counts an
+acknowledge only within its own handshake (top-20, `runs/top20.rst`). At 8677c09 the commit acknowledge and its
+request synchronizer leave the core reset, as the snapshot's already had: the core acknowledges each request
+once, so an acknowledge repeated after a core reset can no longer end the next commit before it loads. A commit
+loaded before a core reset is no longer repeated, and one pending through the reset loads in the first clock
+after it. The bench run `core_reset` sweeps both cases: 97 of 266 points of the first sweep fail on the RTL
+before fa21d36, and 147 of 450 points of the commit restart sweep on the RTL before 8677c09; none fail on
+8677c09. The tile is unchanged, and the top is built again from 8677c09 (run top-21, `runs/top21.rst`).
 
 ## Targets and results
 
@@ -80,8 +83,8 @@ and are estimates until the top is signed off.
 | sustained quads, more than two quads each | at least 4.0 per clock | 4.000 | bench `test=quads`, a174f80 |
 | latency, input handshake to first quad, idle block | at most 18 clocks | 17 | bench `test=latency`, a174f80 |
 | single enabled lane | about 0.4 to 0.5 primitives per clock | 0.502 | bench `test=masks`, a174f80 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | RTL of fa21d36 with the bench of 390e365 (`signoff run --only lock,design,bench,coverage,mutants`, `runs/top20.rst`) |
-| coverage | 90% of lines and branches | 100% of lines (968), 100% of branches (278) | the same run as the mutants, fa21d36 and 390e365 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | RTL of 8677c09 with the bench of 365170d (`signoff run --only lock,design,bench,coverage,mutants`, `runs/top21.rst`) |
+| coverage | 90% of lines and branches | 100% of lines (967), 100% of branches (278) | the same run as the mutants, 8677c09 and 365170d |
 | core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -17.5 ps (sign-off, 4 merge loop inputs of `u_lane7`, TNS -0.033 ns), -8.6 ps in flat timing; top -2.33 ps in the flow's final report (`u_lane1/head_pop[3]`, TNS -0.002 ns, no sign-off) | lane-13; top-17; top-18 |
 | placed slack, both levels | at least -50 ps | tile -14.5 ps; top -0.4 ps, in flat timing with the routed tile -0.4 ps and the merge loop +21.1 ps | lane-7; top-4 |
 | hold at FF | at least 0 | tile +3.7 ps (sign-off); top +4.8 ps (sign-off, after the ECO's 11 hold buffers); top +3.57 ps in the flow's final report (9 buffers) | lane-13; top-17; top-18 |
@@ -110,11 +113,14 @@ Closed:
   a765b65, where the release bars pass too and its scan shift, Vt check, floorplan check and the read-back of its
   hand-off views pass (`runs/build1.rst`); and on lane-15, with its scan shift and Vt check (`runs/top20.rst`).
 - The tile's Vt and leakage summary before and after recovery, from lane-15 (`doc/vt_leakage.rst`).
-- The commit handshake after a core reset (fa21d36): a core reset just after the ring side sampled the commit
-  acknowledge made the core acknowledge the request twice, so that register 3 bit 0 read 1 again after reading 0
-  and the next commit was lost. Each ring-side handshake now counts an acknowledge only within itself. The bench
-  run `core_reset` sweeps the reset over a commit at 266 points: 97 fail on the RTL before the change, none
-  after it, and mutants and coverage pass their bars on the changed RTL (`runs/top20.rst`).
+- The commit handshake around a core reset (fa21d36, 8677c09): a core reset after the core had loaded a commit
+  made it acknowledge the still-high request twice. The first change kept the second acknowledge from making
+  register 3 bit 0 read 1 again; the second keeps the core from raising it at all, because the second
+  acknowledge could still end the next commit one ring clock after its request, with the block full and nothing
+  loaded. The bench run `core_reset` sweeps a core reset over a commit (266 points) and over a commit followed by
+  a second one written at each of nine ring edges with quads held at the east port (450 points): 97 and 147
+  points fail on the RTL before each change, none on 8677c09, and mutants and coverage pass their bars on it
+  (`runs/top20.rst`, `runs/top21.rst`).
 - The top's detailed routing on the changed floorplan: converged to no violation in top-9 to top-18
   (`runs/top9.rst`, `runs/top10.rst`, `runs/top11.rst`, `runs/top12.rst`, `runs/top14.rst`, `runs/top17.rst`,
   `runs/top18.rst`),
@@ -174,10 +180,11 @@ Open (each miss also stands in `signoff/pending`):
 - The top's Vt check: the mix meets its targets on top-20 (79.6% RVT, 2.4% SLVT in the final database, hold +3.3 ps at
   FF), and the check fails on the setup miss (-31.4 ps). The floorplan figures pass on top-20, and scan shift
   passes through all of its chains.
-- The commit sweep's limits: `clk` and `ring_clk` keep one phase (the ring period is exactly ten clocks), so the
-  reset moves in whole clocks; in the order that waits for bit 0 to read 0, the write comes two ring edges after
-  that read; the scissor is checked on x only, with lane 2 alone; the snapshot handshake has no sweep of its
-  own, and its ending phase is reached only by the existing runs.
+- The commit sweeps' limits: `clk` and `ring_clk` keep one phase (the ring period is exactly ten clocks), so the
+  reset moves in whole clocks; in the first sweep's order that waits for bit 0 to read 0, the write comes two
+  ring edges after that read; the scissor is checked on x only, with lane 2 alone; in the restart sweep the
+  primitives are sent at the release, so its writes at R1 to R3 often come before the block holds the quad; the
+  snapshot handshake and a ring reset during a commit have no sweep of their own.
 - The tile does not repeat to the digit across machines of different CPU types (lane-13 and lane-14 differ from
   detailed routing on), so a figure names its run and machine.
 - The top's clock at the port registers: port skew 57.1 ps against 50 on top-20's output FIFO (`clocks`).
