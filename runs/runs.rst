@@ -468,6 +468,16 @@ says otherwise.
      - 0 (sign-off ``drc`` pass)
      - -
      - ``top20.rst``
+   * - top-21
+     - 8677c09 (second ``rast_ring`` change), lane-15's views; slew rounds of 1288091
+     - GDS, sign-off (setup ECO failed; 12 threads)
+     - -90.69 (after the tree); -56.73 (global route); -52.79 (routed); -52.89 (after the ECOs); -52.9 (sign-off)
+     - -9.26 (global route); -0.454 (routed); -0.382 (after the ECOs)
+     - -20.52 (after the tree); +20.00 (global route, FF); -24.42 (routed, FF); -8.08 (after the hold ECO, FF)
+     - 0
+     - 0 (sign-off ``drc`` pass)
+     - -
+     - ``top21.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.
 

@@ -13,15 +13,16 @@ The picture is the routed lane tile of run lane-7 (105.03 um square): the input 
 where the bus pins are, setup and the block test across the middle, and the quad queue along the east edge
 where the merge pins are.
 
-![rast_top routed, cells coloured by unit](runs/top20_units.png)
+![rast_top routed, cells coloured by unit](runs/top21_units.png)
 
-The routed top of run top-20 (533.952 x 222.480 um), with routing hidden and each unit's cells in a colour of
+The routed top of run top-21 (533.952 x 222.480 um), with routing hidden and each unit's cells in a colour of
 their own: the SRAM columns and the input unit in the west, the ring and counters in the channel between tile
 columns 0 and 1, the eight tiles in two rows about the spine, the merge in the centre column, and the output
 FIFO along the east edge.
 
 **The design is not signed off.** The specification, the model, the RTL and the bench are complete, and the
-bench meets the throughput and latency targets. The lane tile is signed off: run lane-15 (`runs/top20.rst`),
+bench meets the throughput and latency targets. The lane tile is signed off: run lane-15 (`runs/top20.rst`,
+signed off again at 3744417 in `runs/top21.rst`),
 built from this checkout's flow, reads SIGNOFF PASS (28 checks passed, +5.0 ps of setup at SS, +3.2 ps of hold
 at FF), and its scan shift and Vt check pass. The tile built from the same files on a machine of another CPU
 type differs from detailed routing on: lane-13 (build-1 on a 2.0 GHz Xeon, `runs/build1.rst`) read +5.3 and
@@ -29,17 +30,22 @@ type differs from detailed routing on: lane-13 (build-1 on a 2.0 GHz Xeon, `runs
 scan input of `lane_enable`, which the tile's ECO now mends by taking more of the free-running branch's clock
 buffers to SLVT (10fe6b8, lane-15).
 
-The top was built again as run top-20 after the change to `rast_ring` below, from an empty top folder.
-It routed without overflow, converged in 14 passes of detailed routing and read -6.37 ps at SS once routed
-(top-18: -20.46 ps) and -5.95 ps after leakage recovery, with hold met (+3.32 ps at FF). The slew ECO's four
-halfway repeaters then cost 25 ps: -31.40 ps into `u_lane1/head_pop[1]` and `[3]`. Its sign-off
-(`signoff run --record`, 12 jobs, at commit 10fe6b8 with the records of this session uncommitted) reads SIGNOFF
-FAIL: 27 checks pass, `drc` and `lvs` among them; `slack` is open at -31.4 ps (5 endpoints, TNS -0.080 ns,
-hold +3.3 ps at FF), and `clocks` fails on port skew, 57.1 ps against 50 at `u_output.store_data[3][105]` (77
-of 1,831 port registers over), which passed on top-17.
+The top was built again as run top-21 (`runs/top21.rst`) after the second change to `rast_ring` below, from
+an empty top folder, and it is worse than top-20. It routed without overflow and converged in 17 passes of
+detailed routing, but it left placement 41 ps and the tree's repair 72 ps worse than top-20 on an RTL three
+registers apart, and read -56.73 ps at global routing (top-20: -19.98) and -52.79 ps routed (top-20: -6.37),
+with hold -24.4 ps at FF. The slew ECO, which no longer puts halfway repeaters on loads short of setup
+(1288091), needed none; its 12 hold buffers left -8.1 ps at FF, and the setup ECO stopped with a script error in
+its first round. Its sign-off (`signoff run --record`, 10 jobs, at commit 3744417 with the records of this
+session uncommitted) reads SIGNOFF FAIL: 25 checks pass, `drc`, `lvs`,
+`equiv` and `crossings` among them; `slack` is open at -52.9 ps of setup at SS (17 endpoints), -34.2 ps on
+`quad_valid` and -7.7 ps of hold at FF; `clocks` is open at 59.4 ps of port skew; `electrical` fails on 10 pins of
+one net over the 320 ps slew limit by up to 6.2 ps, and `levels` because the tile's sign-off predates the change
+to `rtl/rast_ring.sv`. On top-20, the run before it, `slack` was open at -31.4 ps and
+`clocks` failed at 57.1 ps of port skew (`runs/top20.rst`).
 
-The top misses setup at SS by a few picoseconds on the merge loop between tiles. Before top-20, the best top
-was run top-18 (`runs/top18.rst`), top-17's tree database routed again with repeater moves in the global-route
+The top misses setup at SS on the merge loop between tiles: by 52.9 ps on top-21, by a few picoseconds in the
+best runs. Before top-20, the best top was run top-18 (`runs/top18.rst`), top-17's tree database routed again with repeater moves in the global-route
 hook (`flow/rast_top/repeater_moves.tcl`): -20.5 ps routed and -2.33 ps after the ECOs in the flow's final
 report, with hold met (+3.57 ps at FF); its sign-off run did not end, because the machine was shut down. The
 last signed-off top before top-20 is top-17 (SIGNOFF FAIL on `slack` alone, -17.5 ps, at dd0a0e4).
@@ -73,7 +79,7 @@ Figures come from the commit and run named in each row. Runs are listed in `runs
 built at commit 75c96ce and signed off at 8586ea3, fe84fb2 and a694c6d; lane-12 was built at 5e11c06 and signed
 off at db5c571 and 7c980c6 with the same figures; lane-13 was built and signed off at a765b65 (build-1) with
 those figures again; top-17 was built at commit 7c980c6 and signed off at dd0a0e4; top-18 was built at 5135dc4
-and 7d70855 and has no sign-off.
+and 7d70855 and has no sign-off; top-21 was built at 8677c09 with the slew ECO of 1288091 and signed off at 3744417.
 Top figures rest on tile views and the typical-only SRAM model
 and are estimates until the top is signed off.
 
@@ -85,9 +91,9 @@ and are estimates until the top is signed off.
 | single enabled lane | about 0.4 to 0.5 primitives per clock | 0.502 | bench `test=masks`, a174f80 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | RTL of 8677c09 with the bench of 365170d (`signoff run --only lock,design,bench,coverage,mutants`, `runs/top21.rst`) |
 | coverage | 90% of lines and branches | 100% of lines (967), 100% of branches (278) | the same run as the mutants, 8677c09 and 365170d |
-| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -17.5 ps (sign-off, 4 merge loop inputs of `u_lane7`, TNS -0.033 ns), -8.6 ps in flat timing; top -2.33 ps in the flow's final report (`u_lane1/head_pop[3]`, TNS -0.002 ns, no sign-off) | lane-13; top-17; top-18 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -52.9 ps (sign-off of the latest top, 17 endpoints, 0.245 ns in all); top -17.5 ps (sign-off, 4 merge loop inputs of `u_lane7`, TNS -0.033 ns), -8.6 ps in flat timing; top -2.33 ps in the flow's final report (`u_lane1/head_pop[3]`, TNS -0.002 ns, no sign-off) | lane-13; top-21; top-17; top-18 |
 | placed slack, both levels | at least -50 ps | tile -14.5 ps; top -0.4 ps, in flat timing with the routed tile -0.4 ps and the merge loop +21.1 ps | lane-7; top-4 |
-| hold at FF | at least 0 | tile +3.7 ps (sign-off); top +4.8 ps (sign-off, after the ECO's 11 hold buffers); top +3.57 ps in the flow's final report (9 buffers) | lane-13; top-17; top-18 |
+| hold at FF | at least 0 | tile +3.7 ps (sign-off); top -7.7 ps (sign-off of the latest top, one scan input from `scan_in[18]`); top +4.8 ps (sign-off, after the ECO's 11 hold buffers); top +3.57 ps in the flow's final report (9 buffers) | lane-13; top-21; top-17; top-18 |
 | tile starting utilization | 58% | 57.7% | lane-7 floorplan |
 | tile size | 46,920 cells, the plan corrected to the first synthesis (26,000 in the requirement) | 47,118 cells, 6,396.9 um² final cell area, 105.03 um square | lane-10 |
 | top size | 21,437 standard cells, the plan corrected to the first synthesis (18,000 in the requirement) | 21,437 synthesized standard cells | top-4 |
@@ -156,30 +162,34 @@ Closed:
   after detailed routing stands in for it.
 - The reset-gated ports on the held reset: the core reset synchronizer hangs on a clock chain of its own from
   the root, so `clocks` (port skew) and `crossings` pass on top-17, and the reset-gated outputs meet setup.
-- Slew at the top: the last ECO gives each pin over its limit a stronger driver, a repeater halfway along its
-  wire or, at a tile's output, a buffer; `electrical` passes on top-17 (7 pins over on top-14).
+- Slew at the top: the last ECO gives each pin over its limit a stronger driver, once in each of four rounds, a
+  repeater halfway along its wire where the load keeps 40 ps of setup, or, at a tile's output, a buffer;
+  `electrical` passed on top-17 and top-20 (see Open for top-21).
 - The tile's timing views carry the tile's derates in their setup and hold arcs (`runs/view_derates.rst`).
 - CI (`.ci/run`, which calls `make ci`).
 
 Open (each miss also stands in `signoff/pending`):
-- The top's setup at SS, on the merge loop between tiles. Top-20 (`runs/top20.rst`) routed at -6.37 ps and
-  read -5.95 ps after recovery, and the slew ECO's four halfway repeaters then cost 25 ps on the nets they
-  were put on: -31.40 ps into `u_lane1/head_pop[1]` and `[3]`, through `eco_slew_3`. Sign-off reads the same -31.4 ps. The best
-  flow figure remains top-18's -2.33 ps (`u_lane6/head_valid[0]` into `u_lane1/head_pop[3]`), whose sign-off
-  was lost with its machine, and the last signed-off top before top-20 is top-17 (-17.5 ps). Three attempts
-  are recorded above. Two changes are ready to try next: the slew ECO's repeaters timed before they are kept,
-  as the global-route hook's halfway repeaters are (top-20's hook took its six out again), and the tiles'
-  clock on a common trunk (`runs/tile_trunk_trial.rst`): each tile's pin has a branch of its own from the
+- The top's timing. Top-21 (`runs/top21.rst`) signs off at -52.9 ps of setup at SS into `u_lane0/head_pop[1]`
+  (17 endpoints, 0.245 ns in all), -34.2 ps on `quad_valid[0..3]` from the core reset synchronizer, and -7.7 ps
+  of hold at FF at a scan input of `u_merge.out_data[198]` from `scan_in[18]`. Its worst path's launching tile
+  is clocked 48 ps after the capturing one. Top-20 (`runs/top20.rst`) routed at -6.37 ps and signed off at
+  -31.4 ps after its slew ECO's halfway repeaters cost 25 ps, which the slew ECO no longer does (1288091). The
+  best flow figure remains top-18's -2.33 ps, whose sign-off was lost with its machine, and top-17 signed off
+  at -17.5 ps. Three attempts are recorded above. The next change to try is the tiles' clock on a common trunk (`runs/tile_trunk_trial.rst`): each tile's pin has a branch of its own from the
   root's first buffer, so a path between tiles is credited only that buffer as common path; with two trunk
   stages and shorter branches, paths between the halves gained 4.8 to 5.9 ps and the east pairs lost 0.5 ps at
   the estimate, with 45 ps of hold left into the tiles at FF. That trial's script
   (`flow/rast_top/trial_tile_trunk.tcl`) is outside the build; it runs on a tree database of the RTL of a765b65
   (top-19) and was written at commit d5e7e64.
-- Flat timing: top-20 fails at -25.7 ps at SS on the same loop (`make check-flat-timing`); the top's own paths read +3.7 ps
-  setup at SS and +24.4 ps hold at SS.
-- The top's Vt check: the mix meets its targets on top-20 (79.6% RVT, 2.4% SLVT in the final database, hold +3.3 ps at
-  FF), and the check fails on the setup miss (-31.4 ps). The floorplan figures pass on top-20, and scan shift
+- Flat timing (`make check-flat-timing`) fails on top-21: -42.0 ps at SS on the merge loop into `u_lane0`, -34.2 ps
+  on the top's own paths (`quad_valid[3]`) and -7.7 ps of hold at FF (`scan_in[18]`); top-20 read -25.7 ps.
+- The top's Vt check: the mix meets its targets on top-21 (79.5% RVT, 3.4% SLVT in the final database), and the
+  check fails on the setup (-52.9 ps at SS) and hold (-7.7 ps at FF) misses. The floorplan figures pass on top-21, and scan shift
   passes through all of its chains.
+- Slew at the top: 10 pins of one net over 320 ps at SS on top-21, by up to 6.2 ps (`electrical`), after the
+  slew ECO had grown their driver by one size and read no pin over on its own extraction.
+- The top's setup ECO (`flow/rast_top/eco_setup.tcl`) failed on top-21 in its first round with `invalid
+  command name "NULL"`; its cause is not traced, and top-21's final database is the hold ECO's.
 - The commit sweeps' limits: `clk` and `ring_clk` keep one phase (the ring period is exactly ten clocks), so the
   reset moves in whole clocks; in the first sweep's order that waits for bit 0 to read 0, the write comes two
   ring edges after that read; the scissor is checked on x only, with lane 2 alone; in the restart sweep the
@@ -187,10 +197,9 @@ Open (each miss also stands in `signoff/pending`):
   snapshot handshake and a ring reset during a commit have no sweep of their own.
 - The tile does not repeat to the digit across machines of different CPU types (lane-13 and lane-14 differ from
   detailed routing on), so a figure names its run and machine.
-- The top's clock at the port registers: port skew 57.1 ps against 50 on top-20's output FIFO (`clocks`).
-- The top's setup ECO was stopped on top-20 to leave the session time for the sign-off, so top-20's final
-  database is the slew and hold ECO's; the stage keeps its own result only when it routes better.
-- The top's timing views (`make views-top`) have not been built from top-20.
+- The top's clock at the port registers: port skew 59.4 ps at SS and 50.7 ps at TT against 50 on top-21's
+  output FIFO (`clocks`; 57.1 ps on top-20).
+- The top's timing views (`make views-top`) have not been built from top-21.
 - Release 1.0: not made, because no build of one commit has reached the top's sign-off with SIGNOFF PASS (see
   Release below).
 
