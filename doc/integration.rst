@@ -109,8 +109,10 @@ synchronized reset for four clocks of its domain.
 A core reset alone clears the core side and leaves the ring side serving packets. ``prim_ready`` and
 ``quad_valid`` go low after the ``clk`` edge that follows the first edge to sample ``rst_n`` low. The
 synchronized reset releases after the second ``clk`` edge that samples the pin high, and ``prim_ready`` rises one
-clock later, so a beat offered in the first clock after the release transfers at the end of the second. The
-active configuration is the whole surface with mask 0xff, whatever the shadows hold.
+clock later, so a beat offered in the first clock after the release transfers at the end of the second. With a
+commit pending in the core, the core loads it first and ``prim_ready`` rises one clock later still, so that beat
+transfers at the end of the third and takes the loaded configuration. Without such a commit the active
+configuration is the whole surface with mask 0xff, whatever the shadows hold.
 
 A ring reset alone leaves the core running. From the third ``ring_clk`` edge after ``ring_rst_n`` falls until
 the synchronized reset releases, ``ring_out_valid`` is 0 and packets sampled are dropped, and a pending commit or

@@ -64,14 +64,10 @@ RTL freeze was declared at commit 1c56c9b: the tile is 105.03 um square and the 
 register check, each with its report (see the RTL freeze section of the specification). None of them changes a
 port, a register's function or a cycle count. The port reset copies of bc195c3 and their removal at 6af5539
 followed, each with its report there; top-17 and top-18 are built from the RTL of 6af5539. Two more top-level
-changes, both in `rast_ring`, mend the commit handshake around a core reset. At fa21d36 the ring side counts an
-acknowledge only within its own handshake (top-20, `runs/top20.rst`). At 8677c09 the commit acknowledge and its
-request synchronizer leave the core reset, as the snapshot's already had: the core acknowledges each request
-once, so an acknowledge repeated after a core reset can no longer end the next commit before it loads. A commit
-loaded before a core reset is no longer repeated, and one pending through the reset loads in the first clock
-after it. The bench run `core_reset` sweeps both cases: 97 of 266 points of the first sweep fail on the RTL
-before fa21d36, and 147 of 450 points of the commit restart sweep on the RTL before 8677c09; none fail on
-8677c09. The tile is unchanged, and the top is built again from 8677c09 (run top-21, `runs/top21.rst`).
+changes in `rast_ring`, at fa21d36 and 8677c09, fix the commit handshake around a core reset: the core
+acknowledges each commit request once, a commit loaded before a core reset is not repeated, and one pending
+through the reset loads in the first clock after the release. The tile is unchanged; the top is built from
+8677c09 (run top-21).
 
 ## Targets and results
 
@@ -119,14 +115,7 @@ Closed:
   a765b65, where the release bars pass too and its scan shift, Vt check, floorplan check and the read-back of its
   hand-off views pass (`runs/build1.rst`); and on lane-15, with its scan shift and Vt check (`runs/top20.rst`).
 - The tile's Vt and leakage summary before and after recovery, from lane-15 (`doc/vt_leakage.rst`).
-- The commit handshake around a core reset (fa21d36, 8677c09): a core reset after the core had loaded a commit
-  made it acknowledge the still-high request twice. The first change kept the second acknowledge from making
-  register 3 bit 0 read 1 again; the second keeps the core from raising it at all, because the second
-  acknowledge could still end the next commit one ring clock after its request, with the block full and nothing
-  loaded. The bench run `core_reset` sweeps a core reset over a commit (266 points) and over a commit followed by
-  a second one written at each of nine ring edges with quads held at the east port (450 points): 97 and 147
-  points fail on the RTL before each change, none on 8677c09, and mutants and coverage pass their bars on it
-  (`runs/top20.rst`, `runs/top21.rst`).
+- The commit handshake around a core reset (fa21d36, 8677c09), swept by the bench run `core_reset`.
 - The top's detailed routing on the changed floorplan: converged to no violation in top-9 to top-18
   (`runs/top9.rst`, `runs/top10.rst`, `runs/top11.rst`, `runs/top12.rst`, `runs/top14.rst`, `runs/top17.rst`,
   `runs/top18.rst`),
