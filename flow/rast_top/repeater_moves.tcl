@@ -98,6 +98,8 @@ proc rm_candidates {scene margin skip} {
       set inst [$pin instance]
       if {$inst eq "NULL" || $inst eq ""} continue
       set db_inst [sta::sta_to_db_inst $inst]
+      # an output port's pin belongs to the top instance, which has no database instance
+      if {$db_inst eq "NULL" || $db_inst eq ""} continue
       if {![rm_repeater $db_inst] || [dict exists $skip [$db_inst getName]]} continue
       dict set candidates [$db_inst getName] $db_inst
     }
