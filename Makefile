@@ -137,13 +137,13 @@ eco-top: recover-top
 $(TOP_RESULTS)/5_5_eco.odb: $(TOP_RESULTS)/5_4_recover.odb flow/rast_lane/eco.tcl flow/rast_lane/session.tcl
 	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/rast_lane/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 
-# hold buffers at the endpoints that still miss at FF after the swaps, with their nets routed again; a copy of
-# the ECO's database when none misses
+# clock edits for output setup and port skew, slew repair, and hold buffers at the endpoints that still miss at
+# FF after the swaps, with their nets routed again; a copy of the ECO's database when nothing misses
 hold-top: eco-top
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_6_hold.odb
 
 $(TOP_RESULTS)/5_6_hold.odb: $(TOP_RESULTS)/5_5_eco.odb flow/rast_top/eco_hold.tcl flow/rast_top/eco_common.tcl \
-		flow/rast_lane/session.tcl flow/rast_top/pre_global_route.tcl flow/rast_top/default_vias_off.tcl
+		flow/rast_top/clock_balance.tcl flow/rast_lane/session.tcl flow/rast_top/pre_global_route.tcl flow/rast_top/default_vias_off.tcl
 	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/rast_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_hold
 
 # repeaters on the paths within the margin at SS put back on their wires' lines, or halfway along a long wire,

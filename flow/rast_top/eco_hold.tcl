@@ -1,12 +1,22 @@
-# Last slew and hold repair on the routed top, after the flavour-swap ECO: slew repair where a pin is over its
-# limit, a delay buffer at the data pin of each endpoint that still misses hold at FF, then global and detailed
-# routing of the changed nets only.
+# Last clock, slew and hold repair on the routed top, after the flavour-swap ECO: two clock edits, slew repair
+# where a pin is over its limit, delay buffers at the data pin of each endpoint that still misses hold at FF, then
+# global and detailed routing of the changed nets only.
 # Slew: the global-route hook leaves every pin within its limit at the estimate, and routing took 7 pins over at
 # SS by up to 44.5 ps (run top-14's sign-off: placement repeaters on long top nets at 320 ps, and tile inputs at
 # 100 ps), 8 in run top-15. They are mended here from the routed database's own extraction.
 # Flavour swaps cannot mend these misses. In run top-10 they were four west_data inputs at -7.05 ps, whose
 # paths run from the port through two RVT buffers, and whose registers could not take RVT because their own
 # outputs have little setup slack. The buffer goes in where the register's data pin has setup slack to spare.
+# Two clock edits come first, each on the routed database's own timing (both from run top-21's sign-off):
+#  - the registers of a local chain of delay stages (the core reset synchronizer, clock_balance.tcl) that launch
+#    an output port missing setup at SS are clocked earlier by swapping the chain's stages to SLVT, one at a time
+#    from the root, while hold at FF keeps its margin: quad_valid missed by 34.2 ps from u_core_reset.stage2,
+#    whose 20 stages clock it at the port registers' mean, with 480 ps of path to the east edge behind it, and
+#    each swap gains about 3.5 ps there (12 stages on top-21's database, +12.7 ps at this stage's estimate);
+#  - a leaf whose port registers lie more than port_margin after the port registers' mean at SS takes its
+#    driver's input from the net above the buffer that feeds it, where that buffer feeds nothing else: one stage
+#    of about 24 ps fewer. The output FIFO's leaves that the balancing had given a second stage read 59.4 ps of
+#    port skew at SS against 50.
 # The stage copies its input unchanged when nothing misses.
 # The stage between the ECO and the final report (make hold-top). Its one trial before that, on top-10's ECO
 # database at 3 threads, was stopped in the first pass of detailed routing (runs/eco_hold_trial.rst).
@@ -20,9 +30,18 @@ lane_open $results/$source.odb $corners $results/5_6_hold_before.spef
 set block [ord::get_db_block]
 lane_report $::env(REPORTS_DIR)/5_6_hold_before.rpt "before the hold ECO ($source)" $corners
 
-# in ps: the margin to reach at FF, and the setup slack at SS that a data pin must keep after its buffer
+# in ps: the margin to reach at FF, and the setup slack at SS that a data pin must have for a buffer. One
+# BUFx2 costs about 25 ps at SS on the routed top (hold25773 in run top-21); at 60, seven port_data inputs
+# from quad_ready, with 40 to 54 ps of setup, were left at -0.2 to +0.8 ps of hold in run top-21.
 set hold_margin $::env(ECO_HOLD_MARGIN)
-set setup_keep 60
+set setup_keep 40
+# in ps: the output setup slack at SS that a chain's swaps aim for
+set chain_target 10
+# in ps: port registers further than this after the port registers' mean at SS have their leaf lifted
+set port_margin 40
+# in ps: slew limits are read this much tighter than the libraries' here. In run top-21 this stage's own
+# extraction read no pin over 320 ps on a net whose loads sign-off then read at 326.2 ps.
+set slew_margin 10
 set buffer_master [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
 if {$buffer_master eq "NULL"} {
   utl::error FLW 9210 "eco hold: no cell $::env(ECO_HOLD_BUFFER)"
@@ -35,14 +54,149 @@ proc finish_copy {source} {
   exit
 }
 
-# pins over their slew limits, counted before any edit
+source $::env(PROJECT_DIR)/flow/rast_top/clock_balance.tcl
+eco_begin $block
+set fast [sta::find_scene fast]
+set slow [sta::find_scene slow]
+
+# the delay stages of a local chain that clock a register (its clock terminal), from the root, or an empty list
+proc eco_chain_stages {clock_iterm} {
+  set stages {}
+  set net [$clock_iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [cb_driver $net]
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} break
+    if {[string match clock_balance_local_stage_* [$driver getName]]} {
+      set stages [linsert $stages 0 $driver]
+    } elseif {![string match clock_balance_local_* [$driver getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $stages
+}
+# in ps, as the paths give it
+proc eco_worst_output_setup {ports} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -scenes slow -to $ports -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set clock_edits 0
+set late_ports {}
+set chains {}
+foreach path [find_timing_paths -path_delay max -scenes slow -to [all_outputs] -slack_max $::env(ECO_SETUP_MARGIN) \
+  -group_path_count 100 -endpoint_path_count 1] {
+  # a register's path starts at its output
+  set start [get_property $path startpoint]
+  if {[$start is_top_level_port]} continue
+  set clock_iterm [[[sta::sta_to_db_pin $start] getInst] findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+  set stages [eco_chain_stages $clock_iterm]
+  if {![llength $stages]} continue
+  lappend late_ports [get_property $path endpoint]
+  dict set chains [[lindex $stages 0] getName] $stages
+}
+# worst hold at FF, in ps, of the paths that the chain's registers launch
+proc eco_chain_hold {stages} {
+  set last [lindex $stages end]
+  set registers {}
+  set net [[$last findITerm Y] getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers [sta::find_instance [$inst getName]]
+      } elseif {[$inst findITerm Y] ne "NULL"} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} break
+    set net $next
+  }
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay min -scenes fast -from $registers -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+dict for {first stages} $chains {
+  set hold_before [eco_chain_hold $stages]
+  set ports [lsort -unique $late_ports]
+  foreach stage $stages {
+    set worst [eco_worst_output_setup $ports]
+    if {$worst >= $chain_target} break
+    set old [$stage getMaster]
+    if {![regsub {_ASAP7_75t_(R|L)$} [$old getName] {_ASAP7_75t_SL} name]} continue
+    $stage swapMaster [[ord::get_db] findMaster $name]
+    set hold [eco_chain_hold $stages]
+    if {$hold < min($hold_before, 2 * $hold_margin)} {
+      $stage swapMaster $old
+      puts [format "eco hold: chain %s: %s to SLVT would take the hold of its registers' paths at FF to %.2f ps: left" \
+        $first [$stage getName] $hold]
+      break
+    }
+    incr clock_edits
+    puts [format "eco hold: chain %s: %s to SLVT, output setup %.2f to %.2f ps at SS, hold from its registers at FF %.2f ps" \
+      $first [$stage getName] $worst [eco_worst_output_setup $ports] $hold]
+  }
+}
+
+# port registers late on their leaves (the port lists of the post-tree hook)
+set port_registers [cb_port_registers {prim_valid* prim_data* quad_ready} {prim_ready quad_valid* quad_data*}]
+proc eco_port_skew {label} {
+  set times [lsort -real [lmap iterm $::port_registers {cb_arrival $iterm}]]
+  set mean [cb_mean $times]
+  puts [format "eco hold: %s: %d port registers at SS, arrival %.1f to %.1f ps, mean %.1f ps (%.1f/+%.1f)" $label \
+    [llength $times] [lindex $times 0] [lindex $times end] $mean [expr {[lindex $times 0] - $mean}] \
+    [expr {[lindex $times end] - $mean}]]
+  return $mean
+}
+set mean [eco_port_skew "before the lifts"]
+set members {}
+foreach iterm $port_registers {
+  dict lappend members [[$iterm getNet] getName] $iterm
+}
+dict for {name iterms} $members {
+  set net [$block findNet $name]
+  set driver [cb_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set times [lsort -real [lmap iterm $iterms {cb_arrival $iterm}]]
+  set late [expr {[lindex $times end] - $mean}]
+  set early [expr {[lindex $times 0] - $mean}]
+  if {$late <= $port_margin || $early - 30 < -$port_margin} continue
+  set input [$driver findITerm A]
+  set parent_net [$input getNet]
+  set parent [cb_driver $parent_net]
+  if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]] || [llength [$parent_net getITerms]] != 2} {
+    puts [format "eco hold: leaf %s (+%.1f ps): no single-load buffer above its driver: left" $name $late]
+    continue
+  }
+  set upper [[$parent findITerm A] getNet]
+  if {$upper eq "NULL" || [cb_driver $upper] eq "NULL"} continue
+  $input disconnect
+  $input connect $upper
+  puts [format "eco hold: leaf %s (+%.1f/%.1f ps): %s lifted to %s, %s taken out" $name $late $early \
+    [$driver getName] [$upper getName] [$parent getName]]
+  odb::dbInst_destroy $parent
+  odb::dbNet_destroy $parent_net
+  incr clock_edits
+}
+# the lifted nets keep their extracted wires here, without the new pin's; the routed result is timed afresh
+sta::worst_slack_scene $slow max
+eco_port_skew "after the lifts"
+
+# pins over their slew limits, read slew_margin tighter than the libraries' limits
+set_max_transition [expr {320 - $slew_margin}] [current_design]
 set slew_misses [sta::max_slew_violation_count]
 puts "eco hold: $slew_misses pins over their slew limits"
 report_check_types -max_slew -violators
 
-# endpoints below the margin at FF, read before any edit
-set fast [sta::find_scene fast]
-if {[sta::worst_slack_scene $fast min] * 1e12 >= $hold_margin && $slew_misses == 0} {
+# endpoints below the margin at FF, read after the clock edits
+if {[sta::worst_slack_scene $fast min] * 1e12 >= $hold_margin && $slew_misses == 0 && $clock_edits == 0} {
   puts "eco hold: no endpoint below $hold_margin ps at FF and no slew miss"
   finish_copy $source
 }
@@ -63,12 +217,10 @@ foreach {pin slack} $misses {
   }
   dict set targets $name [list $slack $setup $pin]
 }
-if {![dict size $targets] && $slew_misses == 0} {
+if {![dict size $targets] && $slew_misses == 0 && $clock_edits == 0} {
   utl::warn FLW 9211 "eco hold: no endpoint below the margin can take a buffer"
   finish_copy $source
 }
-
-eco_begin $block
 
 # Slew repair on the routed nets' extracted parasitics. repair_design was tried here first, on top-14's ECO
 # database (3 threads): it warned that it had no estimated parasitics (EST-0027), put 4 buffers on other nets and
@@ -145,6 +297,12 @@ for {set round 0} {$round < 4 && [sta::max_slew_violation_count] > 0} {incr roun
     lassign [$driver getAvgXY] found x y
     if {[[$inst getMaster] isBlock]} {
       # a buffer beside the block's output takes every load of the net
+      # the slew margin is for the top's own drivers: a buffer here adds its delay to the merge loop
+      if {$slack > -$::slew_margin} {
+        puts [format "eco hold: slew at %s (%.1f ps) within the library's limit at a tile's output: left" $name \
+          $slack]
+        continue
+      }
       if {[llength $loads] == 1 && [string match eco_slew_* [[[lindex $loads 0] getInst] getName]]} {
         puts [format "eco hold: slew at %s (%.1f ps) behind a buffer already: left" $name $slack]
         continue
@@ -182,23 +340,43 @@ for {set round 0} {$round < 4 && [sta::max_slew_violation_count] > 0} {incr roun
 }
 report_check_types -max_slew -violators
 
+# A buffer at each target's data pin, then more in series, one a round, where the pin is still below the margin
+# at FF with the new nets unwired, while its setup slack at SS stays at setup_keep. In run top-21 one buffer took
+# scan_in[18]'s miss only from -22.5 to -8.1 ps.
 set count 0
-dict for {name entry} $targets {
-  lassign $entry slack setup pin
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $buffer_master eco_hold_$count]
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  set out [odb::dbNet_create $block eco_hold_net_$count]
-  [$buffer findITerm A] connect $net
-  $iterm disconnect
-  $iterm connect $out
-  [$buffer findITerm Y] connect $out
-  lappend touched $net $out
-  puts [format "eco hold: %s (hold %.1f ps, setup %.1f ps) behind %s" $name $slack $setup [$buffer getName]]
-  incr count
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  dict for {name entry} $targets {
+    lassign $entry slack setup pin
+    if {$round > 0} {
+      set slack [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$slack >= $hold_margin} continue
+      if {$setup ne "" && $setup < $setup_keep} {
+        puts [format "eco hold: %s still at %.1f ps of hold, %.1f ps of setup: no more buffers" $name $slack $setup]
+        continue
+      }
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $buffer_master eco_hold_$count]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block eco_hold_net_$count]
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $out
+    [$buffer findITerm Y] connect $out
+    lappend touched $net $out
+    puts [format "eco hold: round %d: %s (hold %.1f ps, setup %.1f ps) behind %s" $round $name $slack $setup \
+      [$buffer getName]]
+    incr count
+    incr added
+  }
+  if {$added == 0} break
+  sta::worst_slack_scene $fast min
 }
 
-eco_finish $block $touched 5_6_hold "eco hold" 9212 "after the hold ECO ($count buffers)" $corners $source
+eco_finish $block $touched 5_6_hold "eco hold" 9212 "after the hold ECO ($clock_edits clock edits, $count buffers)" \
+  $corners $source
