@@ -189,7 +189,8 @@ dict for {name iterms} $members {
 sta::worst_slack_scene $slow max
 eco_port_skew "after the lifts"
 
-# pins over their slew limits, read slew_margin tighter than the libraries' limits
+# pins over their slew limits, read slew_margin tighter than the libraries' 320 ps; the tiles' own limits (100 ps
+# at their pins) are tighter still and are read as they are
 set_max_transition [expr {320 - $slew_margin}] [current_design]
 set slew_misses [sta::max_slew_violation_count]
 puts "eco hold: $slew_misses pins over their slew limits"
@@ -297,12 +298,6 @@ for {set round 0} {$round < 4 && [sta::max_slew_violation_count] > 0} {incr roun
     lassign [$driver getAvgXY] found x y
     if {[[$inst getMaster] isBlock]} {
       # a buffer beside the block's output takes every load of the net
-      # the slew margin is for the top's own drivers: a buffer here adds its delay to the merge loop
-      if {$slack > -$::slew_margin} {
-        puts [format "eco hold: slew at %s (%.1f ps) within the library's limit at a tile's output: left" $name \
-          $slack]
-        continue
-      }
       if {[llength $loads] == 1 && [string match eco_slew_* [[[lindex $loads 0] getInst] getName]]} {
         puts [format "eco hold: slew at %s (%.1f ps) behind a buffer already: left" $name $slack]
         continue
