@@ -122,3 +122,11 @@ not, since they read the data ports only). ``clocks`` fails only because the pen
 tile outputs are the ones that top-21's stage had buffered: the first form's rule left a tile output alone
 when it was within the slew margin, although a tile's 100 ps limit is not tightened. f39312d gives them their
 buffer again.
+
+Second form
+-----------
+
+The chain of stages at f39312d was started on the same database and had reached the hold ECO's detailed
+routing (four violations left) when its machine stopped; the build folder was lost with it, and no figure of
+the second form was read. The next record builds the tile and the top again from the checkout and runs the
+second form on them.
