@@ -478,6 +478,16 @@ says otherwise.
      - 0 (sign-off ``drc`` pass)
      - -
      - ``top21.rst``
+   * - top-21 ECO
+     - top-21's flavour-swap database through the hold ECO of 9600e90 and the setup ECO of 4c18b79
+     - GDS, sign-off (setup ECO's routed result worse, not kept; 12 threads)
+     - -52.89 (after the hold ECO); -9.19 (setup ECO, estimate), -60.24 (setup ECO, routed); -52.9 (sign-off)
+     - -0.251 (after the hold ECO)
+     - +3.23 (after the hold ECO, FF); +3.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc`` pass)
+     - -
+     - ``top21_eco.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.
 

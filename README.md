@@ -75,7 +75,8 @@ Figures come from the commit and run named in each row. Runs are listed in `runs
 built at commit 75c96ce and signed off at 8586ea3, fe84fb2 and a694c6d; lane-12 was built at 5e11c06 and signed
 off at db5c571 and 7c980c6 with the same figures; lane-13 was built and signed off at a765b65 (build-1) with
 those figures again; top-17 was built at commit 7c980c6 and signed off at dd0a0e4; top-18 was built at 5135dc4
-and 7d70855 and has no sign-off; top-21 was built at 8677c09 with the slew ECO of 1288091 and signed off at 3744417.
+and 7d70855 and has no sign-off; top-21 was built at 8677c09 with the slew ECO of 1288091 and signed off at 3744417, and its last stages were run
+again with the hold ECO of 9600e90 and signed off at that commit (top-21 ECO, `runs/top21_eco.rst`).
 Top figures rest on tile views and the typical-only SRAM model
 and are estimates until the top is signed off.
 
@@ -87,9 +88,9 @@ and are estimates until the top is signed off.
 | single enabled lane | about 0.4 to 0.5 primitives per clock | 0.502 | bench `test=masks`, a174f80 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | RTL of 8677c09 with the bench of 365170d (`signoff run --only lock,design,bench,coverage,mutants`, `runs/top21.rst`) |
 | coverage | 90% of lines and branches | 100% of lines (967), 100% of branches (278) | the same run as the mutants, 8677c09 and 365170d |
-| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -52.9 ps (sign-off of the latest top, 17 endpoints, 0.245 ns in all); top -17.5 ps (sign-off, 4 merge loop inputs of `u_lane7`, TNS -0.033 ns), -8.6 ps in flat timing; top -2.33 ps in the flow's final report (`u_lane1/head_pop[3]`, TNS -0.002 ns, no sign-off) | lane-13; top-21; top-17; top-18 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -52.9 ps (sign-off of the latest top, 17 endpoints, 0.246 ns in all, the merge loop alone); top -17.5 ps (sign-off, 4 merge loop inputs of `u_lane7`, TNS -0.033 ns), -8.6 ps in flat timing; top -2.33 ps in the flow's final report (`u_lane1/head_pop[3]`, TNS -0.002 ns, no sign-off) | lane-13; top-21 ECO; top-17; top-18 |
 | placed slack, both levels | at least -50 ps | tile -14.5 ps; top -0.4 ps, in flat timing with the routed tile -0.4 ps and the merge loop +21.1 ps | lane-7; top-4 |
-| hold at FF | at least 0 | tile +3.7 ps (sign-off); top -7.7 ps (sign-off of the latest top, one scan input from `scan_in[18]`); top +4.8 ps (sign-off, after the ECO's 11 hold buffers); top +3.57 ps in the flow's final report (9 buffers) | lane-13; top-21; top-17; top-18 |
+| hold at FF | at least 0 | tile +3.7 ps (sign-off); top +3.2 ps (sign-off of the latest top); top -7.7 ps (sign-off of top-21 before its ECO was run again, one scan input from `scan_in[18]`); top +4.8 ps (sign-off, after the ECO's 11 hold buffers); top +3.57 ps in the flow's final report (9 buffers) | lane-13; top-21 ECO; top-21; top-17; top-18 |
 | tile starting utilization | 58% | 57.7% | lane-7 floorplan |
 | tile size | 46,920 cells, the plan corrected to the first synthesis (26,000 in the requirement) | 47,118 cells, 6,396.9 um² final cell area, 105.03 um square | lane-10 |
 | top size | 21,437 standard cells, the plan corrected to the first synthesis (18,000 in the requirement) | 21,437 synthesized standard cells | top-4 |
@@ -154,31 +155,31 @@ Closed:
 - Slew at the top: the last ECO gives each pin over its limit a stronger driver, once in each of four rounds, a
   repeater halfway along its wire where the load keeps 40 ps of setup, or, at a tile's output, a buffer;
   `electrical` passed on top-17 and top-20 (see Open for top-21).
+- The top's clock at the port registers and its reset-gated outputs: the hold ECO lifts late port-register
+  leaves and speeds the core reset's local clock chain, and port skew (47.8 ps at SS, 42.9 ps at TT) and output
+  setup pass in the sign-off of top-21 with the hold ECO of 9600e90 (59.4 ps and -34.2 ps before it).
 - The tile's timing views carry the tile's derates in their setup and hold arcs (`runs/view_derates.rst`).
 - CI (`.ci/run`, which calls `make ci`).
 
 Open (each miss also stands in `signoff/pending`):
-- The top's timing. Top-21 (`runs/top21.rst`) signs off at -52.9 ps of setup at SS into `u_lane0/head_pop[1]`
-  (17 endpoints, 0.245 ns in all), -34.2 ps on `quad_valid[0..3]` from the core reset synchronizer, and -7.7 ps
-  of hold at FF at a scan input of `u_merge.out_data[198]` from `scan_in[18]`. Its worst path's launching tile
-  is clocked 48 ps after the capturing one. Top-20 (`runs/top20.rst`) routed at -6.37 ps and signed off at
-  -31.4 ps after its slew ECO's halfway repeaters cost 25 ps, which the slew ECO no longer does (1288091). The
-  best flow figure remains top-18's -2.33 ps, whose sign-off was lost with its machine, and top-17 signed off
-  at -17.5 ps. Three attempts are recorded above. The next change to try is the tiles' clock on a common trunk (`runs/tile_trunk_trial.rst`): each tile's pin has a branch of its own from the
-  root's first buffer, so a path between tiles is credited only that buffer as common path; with two trunk
-  stages and shorter branches, paths between the halves gained 4.8 to 5.9 ps and the east pairs lost 0.5 ps at
-  the estimate, with 45 ps of hold left into the tiles at FF. That trial's script
-  (`flow/rast_top/trial_tile_trunk.tcl`) is outside the build; it runs on a tree database of the RTL of a765b65
-  (top-19) and was written at commit d5e7e64.
+- The top's timing. Top-21 with the hold ECO of 9600e90 (`runs/top21_eco.rst`) signs off at -52.9 ps of setup
+  at SS into `u_lane0/head_pop[1]` (17 endpoints, 0.246 ns in all), all of it on the merge loop between tiles;
+  hold, output setup and port skew pass there. Its worst path's launching tile is clocked 48 ps after the
+  capturing one, but the loop from `u_lane0` to `u_lane6` and back averages -30.6 ps, so no choice of tile clock
+  arrivals closes it: the loop's data paths must shorten. Top-20 signed off at -31.4 ps, top-17 at -17.5 ps, and
+  the best flow figure remains top-18's -2.33 ps, whose sign-off was lost with its machine. Four attempts are
+  recorded in the pending list.
 - Flat timing (`make check-flat-timing`) fails on top-21: -42.0 ps at SS on the merge loop into `u_lane0`, -34.2 ps
-  on the top's own paths (`quad_valid[3]`) and -7.7 ps of hold at FF (`scan_in[18]`); top-20 read -25.7 ps.
+  on the top's own paths (`quad_valid[3]`) and -7.7 ps of hold at FF (`scan_in[18]`), before the hold ECO of 9600e90, after which it has not been run; top-20 read -25.7 ps.
 - The top's Vt check: the mix meets its targets on top-21 (79.5% RVT, 3.4% SLVT in the final database), and the
-  check fails on the setup (-52.9 ps at SS) and hold (-7.7 ps at FF) misses. The floorplan figures pass on top-21, and scan shift
+  check failed on the setup (-52.9 ps at SS) and hold (-7.7 ps at FF) misses of top-21 before its hold ECO of
+  9600e90, after which it has not been run. The floorplan figures pass on top-21, and scan shift
   passes through all of its chains.
-- Slew at the top: 10 pins of one net over 320 ps at SS on top-21, by up to 6.2 ps (`electrical`), after the
-  slew ECO had grown their driver by one size and read no pin over on its own extraction.
-- The top's setup ECO (`flow/rast_top/eco_setup.tcl`) failed on top-21 in its first round with `invalid
-  command name "NULL"`; its cause is not traced, and top-21's final database is the hold ECO's.
+- Slew at the top: two tile inputs at 100.1 ps against 100 at SS after the hold ECO of 9600e90 (`electrical`),
+  left by a rule of that form that f39312d takes out; f39312d has not been signed off.
+- The top's setup ECO (`flow/rast_top/eco_setup.tcl`, repeater moves): on top-21 its estimate gained 43.7 ps
+  and the routed result lost 7.4 ps (-60.24 ps), because a moved repeater's new input wire came out slow; the
+  stage kept its input. Its moves are judged on placement estimates that the routed spine does not keep.
 - The commit sweeps' limits: `clk` and `ring_clk` keep one phase (the ring period is exactly ten clocks), so the
   reset moves in whole clocks; in the first sweep's order that waits for bit 0 to read 0, the write comes two
   ring edges after that read; the scissor is checked on x only, with lane 2 alone; in the restart sweep the
@@ -186,8 +187,6 @@ Open (each miss also stands in `signoff/pending`):
   snapshot handshake and a ring reset during a commit have no sweep of their own.
 - The tile does not repeat to the digit across machines of different CPU types (lane-13 and lane-14 differ from
   detailed routing on), so a figure names its run and machine.
-- The top's clock at the port registers: port skew 59.4 ps at SS and 50.7 ps at TT against 50 on top-21's
-  output FIFO (`clocks`; 57.1 ps on top-20).
 - The top's timing views (`make views-top`) have not been built from top-21.
 - Release 1.0: not made, because no build of one commit has reached the top's sign-off with SIGNOFF PASS (see
   Release below).
