@@ -148,15 +148,23 @@ $(TOP_RESULTS)/5_6_hold.odb: $(TOP_RESULTS)/5_5_eco.odb flow/rast_top/eco_hold.t
 
 # repeaters on the paths within the margin at SS put back on their wires' lines, or halfway along a long wire,
 # with the changed nets routed again; a copy of the hold ECO's database when none misses or the routed result
-# is worse (on top-17 it read +5.0 ps at its own estimate and -30.9 ps once routed, against -17.5 ps before it,
-# and gave its input).
+# is worse. The stage runs only with SETUP_ECO=1: each of its three routed runs was worse than its input and
+# gave it back (top-17: +5.0 ps at its own estimate, -30.9 ps routed, against -17.5 ps before it; top-21:
+# -33.18 and -9.19 ps at its estimates, -60.28 and -60.24 ps routed, against -52.89 ps), after some 40 minutes
+# each. Without it, the stage's output is a copy of the hold ECO's database, as the stage itself writes then.
+SETUP_ECO ?= 0
+
 setup-top: hold-top
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_7_setup.odb
 
 $(TOP_RESULTS)/5_7_setup.odb: $(TOP_RESULTS)/5_6_hold.odb flow/rast_top/eco_setup.tcl \
 		flow/rast_top/repeater_moves.tcl flow/rast_top/eco_common.tcl flow/rast_lane/session.tcl \
 		flow/rast_top/pre_global_route.tcl flow/rast_top/default_vias_off.tcl
-	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/rast_top/eco_setup.tcl RUN_LOG_NAME_STEM=5_7_setup
+	if [ "$(SETUP_ECO)" = 1 ]; then \
+		$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/rast_top/eco_setup.tcl RUN_LOG_NAME_STEM=5_7_setup; \
+	else \
+		for ext in sdc spef odb; do cp $(TOP_RESULTS)/5_6_hold.$$ext $(TOP_RESULTS)/5_7_setup.$$ext || exit 1; done; \
+	fi
 
 # The mended database takes the place of the fill stage, which the platform leaves as a copy.
 # The sign-off configuration reads a committed copy of the bump feed points that the grid hook writes.

@@ -228,7 +228,7 @@ The test command is `make ci`.
 |---|---|
 | `make ci` | model tests, vector check, bench with mutants and coverage, four-state simulation, two chained engines; beside them the tile through global placement with its checks, its views, top synthesis, and early sign-off of both levels |
 | `make signoff` | every level from the checkout to GDS, the sign-off command on both levels (the tile's beside the top's build, the top's beside the checks), and the project's own checks (hours) |
-| `make final-lane`, `make final-top` | one level through routing, leakage recovery, the last repair and GDS under `build/`; `place-lane`, `cts-lane`, `route-lane`, `recover-lane`, `eco-lane` and the top's stages stop earlier |
+| `make final-lane`, `make final-top` | one level through routing, leakage recovery, the last repair and GDS under `build/`; `place-lane`, `cts-lane`, `route-lane`, `recover-lane`, `eco-lane` and the top's stages stop earlier; the top's setup ECO runs only with `SETUP_ECO=1` |
 | `make picture-top`, `make picture-congestion` | the top with each unit's cells in a colour of its own, and the global-route usage of one window (by default the crossing) with the detailed-route markers |
 | `make views-lane` | the tile's LEF, its slow, fast and typical Liberty (one corner a session), netlist, SPEF, SDC and GDS |
 | `make views-top` | the top's LEF, its slow, fast and typical Liberty (one corner a session), netlist, SPEF, the SDC of both modes and GDS |
