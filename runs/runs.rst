@@ -488,6 +488,28 @@ says otherwise.
      - 0 (sign-off ``drc`` pass)
      - -
      - ``top21_eco.rst``
+   * - lane-16
+     - 41943c9 (tile RTL unchanged since a765b65), from an empty build folder, on a machine with AMD EPYC cores
+     - GDS, views, sign-off (SIGNOFF PASS; 8 threads, 1 h 17 min to the views)
+     - +5.28 (the ECO's report); +5.3 (sign-off)
+     - 0
+     - +3.68 (the ECO's report, FF); +3.7 (sign-off, FF)
+     - 0
+     - 0 (sign-off ``drc`` pass)
+     - as lane-10
+     - ``top22.rst``
+   * - top-22
+     - 8677c09's RTL with the flow of 48a0ce7 (hold ECO's second form, no setup ECO), lane-16's views
+     - GDS, sign-off (12 threads, 3 h 13 min to GDS)
+     - -106.18 (after the tree); -52.10 (global route); -11.82 (routed); -11.83 (after the swaps); -36.72 (after
+       the hold ECO); -36.7 (sign-off)
+     - -0.093 (routed); -0.051 (after the swaps); -0.059 (after the hold ECO)
+     - -19.85 (after the tree); +17.60 (global route, FF); -8.04 (routed, FF); +3.07 (after the hold ECO, FF);
+       +2.7 (sign-off, FF)
+     - 0
+     - see ``top22.rst``
+     - -
+     - ``top22.rst``
 
 The bench and mutant runs are recorded in ``bench_mutants.rst``.
 

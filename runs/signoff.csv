@@ -23,16 +23,16 @@ rast_top,bench_quads_per_clock,4
 rast_top,bench_single_lane_prims_per_clock,0.502
 rast_top,bench_window_end_ns,870
 rast_top,bench_window_start_ns,370
-rast_top,cell_area_um2,5838.36
+rast_top,cell_area_um2,5523.09
 rast_top,core_area_um2,117164
 rast_top,die_area_um2,118794
 rast_top,excepted_endpoints,1292
 rast_top,exceptions,27
-rast_top,hold_slack_ns,0.003234
+rast_top,hold_slack_ns,0.002715
 rast_top,max_delays_ns,11
 rast_top,period_ns,1
-rast_top,power_mw,222.453
-rast_top,setup_slack_ns,-0.052891
+rast_top,power_mw,221.04
+rast_top,setup_slack_ns,-0.036717
 rast_top,synth_cells,21517
 rast_top,timed_endpoints,27492
-rast_top,wire_length_um,1.07452e+06
+rast_top,wire_length_um,1.0756e+06

@@ -13,49 +13,36 @@ The picture is the routed lane tile of run lane-7 (105.03 um square): the input 
 where the bus pins are, setup and the block test across the middle, and the quad queue along the east edge
 where the merge pins are.
 
-![rast_top routed, cells coloured by unit](runs/top21_units.png)
+![rast_top routed, cells coloured by unit](runs/top22_units.png)
 
-The routed top of run top-21 (533.952 x 222.480 um), with routing hidden and each unit's cells in a colour of
+The routed top of run top-22 (533.952 x 222.480 um), with routing hidden and each unit's cells in a colour of
 their own: the SRAM columns and the input unit in the west, the ring and counters in the channel between tile
 columns 0 and 1, the eight tiles in two rows about the spine, the merge in the centre column, and the output
 FIFO along the east edge.
 
 **The design is not signed off.** The specification, the model, the RTL and the bench are complete, and the
-bench meets the throughput and latency targets. The lane tile is signed off: run lane-15 (`runs/top20.rst`,
-signed off again at 3744417 in `runs/top21.rst`),
-built from this checkout's flow, reads SIGNOFF PASS (28 checks passed, +5.0 ps of setup at SS, +3.2 ps of hold
-at FF), and its scan shift and Vt check pass. The tile built from the same files on a machine of another CPU
-type differs from detailed routing on: lane-13 (build-1 on a 2.0 GHz Xeon, `runs/build1.rst`) read +5.3 and
-+3.7 ps and passed the release bars too, while lane-14 (this session's machine) left -0.2 ps of hold at one
-scan input of `lane_enable`, which the tile's ECO now mends by taking more of the free-running branch's clock
-buffers to SLVT (10fe6b8, lane-15).
+bench meets the throughput and latency targets. The lane tile is signed off: run lane-16 (`runs/top22.rst`),
+built from this checkout's flow at 41943c9 on a machine with AMD EPYC cores, reads SIGNOFF PASS (27 checks
+passed, +5.28 ps of setup at SS, +3.68 ps of hold at FF), the same figures to the last digit as lane-13
+(build-1 on a 2.0 GHz Xeon, `runs/build1.rst`), which passed the release bars too. Lane-14 and lane-15 (an
+earlier EPYC machine, `runs/top20.rst`) differed from detailed routing on.
 
-The top was built again as run top-21 (`runs/top21.rst`) after the second change to `rast_ring` below, from
-an empty top folder, and it is worse than top-20. It routed without overflow and converged in 17 passes of
-detailed routing, but it left placement 41 ps and the tree's repair 72 ps worse than top-20 on an RTL three
-registers apart, and read -56.73 ps at global routing (top-20: -19.98) and -52.79 ps routed (top-20: -6.37),
-with hold -24.4 ps at FF. The slew ECO, which no longer puts halfway repeaters on loads short of setup
-(1288091), needed none; its 12 hold buffers left -8.1 ps at FF, and the setup ECO stopped with a script error in
-its first round. Its sign-off (`signoff run --record`, 10 jobs, at commit 3744417 with the records of this
-session uncommitted) reads SIGNOFF FAIL: 25 checks pass, `drc`, `lvs`,
-`equiv` and `crossings` among them; `slack` is open at -52.9 ps of setup at SS (17 endpoints), -34.2 ps on
-`quad_valid` and -7.7 ps of hold at FF; `clocks` is open at 59.4 ps of port skew; `electrical` fails on 10 pins of
-one net over the 320 ps slew limit by up to 6.2 ps, and `levels` because the tile's sign-off predates the change
-to `rtl/rast_ring.sv`. On top-20, the run before it, `slack` was open at -31.4 ps and
-`clocks` failed at 57.1 ps of port skew (`runs/top20.rst`).
+The top was built again from an empty build folder as run top-22 (`runs/top22.rst`, 48a0ce7, lane-16's views,
+12 threads, 3 h 13 min to GDS). It routed with no violation left and read -11.82 ps of setup at SS and
+-8.04 ps of hold at FF in the routed database (top-21: -52.79 and -24.42 ps), and -11.83 ps after the flavour
+swaps. The hold ECO then met hold and output setup, but its slew repair grew the driver of
+`u_lane1/head_pop[1]`, whose net came back from routing with three times its resistance, and setup fell to
+-36.72 ps. Its sign-off (`signoff run --record`, 10 jobs, at 48a0ce7) reads SIGNOFF FAIL: `slack` is open at
+-36.7 ps of setup at SS on the merge loop (4 endpoints, 0.059 ns in all) with hold met; `electrical` is open on
+the two pops whose drivers the ECO grew (213.9 and 105.6 ps against the tile's 100); `clocks` fails at 59.2 ps
+of port skew at SS on `u_merge.out_data[198]`, a port register through `scan_in[18]` that the flow's balancing
+does not count, and whose pending row had been taken out after top-21's sign-off. The loop itself stood at
+-9.8 ps before the hold ECO, and the pair `u_lane1`, `u_lane7` is 1.7 ps short in sum, so tile clock arrivals
+alone cannot close it.
 
-The top misses setup at SS on the merge loop between tiles: by 52.9 ps on top-21, by a few picoseconds in the
-best runs. Before top-20, the best top was run top-18 (`runs/top18.rst`), top-17's tree database routed again with repeater moves in the global-route
-hook (`flow/rast_top/repeater_moves.tcl`): -20.5 ps routed and -2.33 ps after the ECOs in the flow's final
-report, with hold met (+3.57 ps at FF); its sign-off run did not end, because the machine was shut down. The
-last signed-off top before top-20 is top-17 (SIGNOFF FAIL on `slack` alone, -17.5 ps, at dd0a0e4).
-
-Three attempts on the setup miss are recorded: sizing on the routed top-17 (-19.9 ps once routed), repeater
-moves on the routed top-17 (+5.0 ps at the estimate, -30.9 ps once routed), and the same moves at global route
-(top-18, -2.33 ps). The moves work before detailed routing and fail after it, because a moved repeater's long
-net is routed again among the spine's finished wires. What remained on top-18's worst path was a repeater
-15.4 um off its line and the launching tile's clock, 40.2 ps after the capturing tile's (12.8 ps credited as
-common path).
+The earlier tops: top-21 (`runs/top21.rst`, `runs/top21_eco.rst`) signed off at -52.9 ps on the merge loop
+with hold, output setup and port skew met after the hold ECO's first form; top-20 at -31.4 ps; top-17 at
+-17.5 ps; top-18 read -2.33 ps in the flow's final report and its sign-off was lost with its machine.
 
 Every check that fails stands on the pending list with its figure.
 
@@ -67,7 +54,7 @@ followed, each with its report there; top-17 and top-18 are built from the RTL o
 changes in `rast_ring`, at fa21d36 and 8677c09, fix the commit handshake around a core reset: the core
 acknowledges each commit request once, a commit loaded before a core reset is not repeated, and one pending
 through the reset loads in the first clock after the release. The tile is unchanged; the top is built from
-8677c09 (run top-21).
+8677c09 (runs top-21 and top-22).
 
 ## Targets and results
 
@@ -76,7 +63,8 @@ built at commit 75c96ce and signed off at 8586ea3, fe84fb2 and a694c6d; lane-12 
 off at db5c571 and 7c980c6 with the same figures; lane-13 was built and signed off at a765b65 (build-1) with
 those figures again; top-17 was built at commit 7c980c6 and signed off at dd0a0e4; top-18 was built at 5135dc4
 and 7d70855 and has no sign-off; top-21 was built at 8677c09 with the slew ECO of 1288091 and signed off at 3744417, and its last stages were run
-again with the hold ECO of 9600e90 and signed off at that commit (top-21 ECO, `runs/top21_eco.rst`).
+again with the hold ECO of 9600e90 and signed off at that commit (top-21 ECO, `runs/top21_eco.rst`); lane-16 and
+top-22 were built at 41943c9 and 48a0ce7 and signed off at 48a0ce7 (`runs/top22.rst`).
 Top figures rest on tile views and the typical-only SRAM model
 and are estimates until the top is signed off.
 
@@ -88,17 +76,17 @@ and are estimates until the top is signed off.
 | single enabled lane | about 0.4 to 0.5 primitives per clock | 0.502 | bench `test=masks`, a174f80 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | RTL of 8677c09 with the bench of 365170d (`signoff run --only lock,design,bench,coverage,mutants`, `runs/top21.rst`) |
 | coverage | 90% of lines and branches | 100% of lines (967), 100% of branches (278) | the same run as the mutants, 8677c09 and 365170d |
-| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -52.9 ps (sign-off of the latest top, 17 endpoints, 0.246 ns in all, the merge loop alone); top -17.5 ps (sign-off, 4 merge loop inputs of `u_lane7`, TNS -0.033 ns), -8.6 ps in flat timing; top -2.33 ps in the flow's final report (`u_lane1/head_pop[3]`, TNS -0.002 ns, no sign-off) | lane-13; top-21 ECO; top-17; top-18 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -36.7 ps (sign-off of the latest top, 4 endpoints, 0.059 ns in all, the merge loop alone), -9.8 ps on the loop in the routed top before its hold ECO; top -52.9 ps (sign-off, 17 endpoints, 0.246 ns in all); top -17.5 ps (sign-off, 4 merge loop inputs of `u_lane7`, TNS -0.033 ns), -8.6 ps in flat timing; top -2.33 ps in the flow's final report (`u_lane1/head_pop[3]`, TNS -0.002 ns, no sign-off) | lane-16; top-22; top-21 ECO; top-17; top-18 |
 | placed slack, both levels | at least -50 ps | tile -14.5 ps; top -0.4 ps, in flat timing with the routed tile -0.4 ps and the merge loop +21.1 ps | lane-7; top-4 |
-| hold at FF | at least 0 | tile +3.7 ps (sign-off); top +3.2 ps (sign-off of the latest top); top -7.7 ps (sign-off of top-21 before its ECO was run again, one scan input from `scan_in[18]`); top +4.8 ps (sign-off, after the ECO's 11 hold buffers); top +3.57 ps in the flow's final report (9 buffers) | lane-13; top-21 ECO; top-21; top-17; top-18 |
+| hold at FF | at least 0 | tile +3.7 ps (sign-off); top +2.7 ps (sign-off of the latest top); top +3.2 ps (sign-off of top-21 with the hold ECO of 9600e90); top -7.7 ps (sign-off of top-21 before its ECO was run again, one scan input from `scan_in[18]`); top +4.8 ps (sign-off, after the ECO's 11 hold buffers); top +3.57 ps in the flow's final report (9 buffers) | lane-16; top-22; top-21 ECO; top-21; top-17; top-18 |
 | tile starting utilization | 58% | 57.7% | lane-7 floorplan |
 | tile size | 46,920 cells, the plan corrected to the first synthesis (26,000 in the requirement) | 47,118 cells, 6,396.9 um² final cell area, 105.03 um square | lane-10 |
 | top size | 21,437 standard cells, the plan corrected to the first synthesis (18,000 in the requirement) | 21,437 synthesized standard cells | top-4 |
 | top outline | west-east width 2.4 times the height | 533.952 x 222.480 um (2.400) | top-4 floorplan |
 | plain channels between tiles | at most 10 um | 9.96 to 9.98 um | top-4 floorplan |
-| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top 79.7% RVT, 18.4% LVT, 1.9% SLVT (final database) | lane-13, top-17 (`make check-vt-lane`, `make check-vt-top`) |
-| leakage recovery | a summary before and after, with timing | tile 273.3 to 216.9 uW at SS, setup +8.5 to +5.3 ps (`doc/vt_leakage.rst`); top's own cells 589.3 to 350.2 uW at SS (`make check-vt-top`), setup -27.3 to -27.1 ps, hold at FF -8.2 to -8.0 ps | lane-13; top-17 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (sign-off); top 1.21% on VDD and 1.44% on VSS (sign-off) | lane-13; top-17 |
+| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | tile 85.2% RVT, 14.5% LVT, 0.3% SLVT; top 80.6% RVT, 2.2% SLVT (final database) | lane-13, top-22 (`make check-vt-lane`, `make check-vt-top`) |
+| leakage recovery | a summary before and after, with timing | tile 273.3 to 216.9 uW at SS, setup +8.5 to +5.3 ps (`doc/vt_leakage.rst`); top's own cells 562.9 to 362.9 uW at SS (`make check-vt-top`), setup -11.82 to -12.30 ps at SS, hold at FF -8.04 to -8.06 ps (the recovery stage's own report) | lane-13; top-22 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.35% (sign-off); top 1.21% on VDD and 1.44% on VSS (sign-off) | lane-13; top-22 |
 | routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | tile routed on M2 to M5; top on M2 to M7 (1,175,663 um at global route, 1,072,949 um routed, no marker left) | lane-10; top-17 |
 
 ## Closed and open
@@ -114,7 +102,8 @@ Closed:
   fast and typical Liberty, netlist, SPEF, SDC, GDS) built by `make`, and SIGNOFF PASS on lane-9
   (`runs/lane9.rst`), lane-10 and lane-12, and on lane-13, built by `make signoff` from a clean clone of
   a765b65, where the release bars pass too and its scan shift, Vt check, floorplan check and the read-back of its
-  hand-off views pass (`runs/build1.rst`); and on lane-15, with its scan shift and Vt check (`runs/top20.rst`).
+  hand-off views pass (`runs/build1.rst`); on lane-15, with its scan shift and Vt check (`runs/top20.rst`), and on lane-16, built from an empty folder
+  (`runs/top22.rst`).
 - The tile's Vt and leakage summary before and after recovery, from lane-15 (`doc/vt_leakage.rst`).
 - The commit handshake around a core reset (fa21d36, 8677c09), swept by the bench run `core_reset`.
 - The top's detailed routing on the changed floorplan: converged to no violation in top-9 to top-18
@@ -154,32 +143,34 @@ Closed:
   the root, so `clocks` (port skew) and `crossings` pass on top-17, and the reset-gated outputs meet setup.
 - Slew at the top: the last ECO gives each pin over its limit a stronger driver, once in each of four rounds, a
   repeater halfway along its wire where the load keeps 40 ps of setup, or, at a tile's output, a buffer;
-  `electrical` passed on top-17 and top-20 (see Open for top-21).
-- The top's clock at the port registers and its reset-gated outputs: the hold ECO lifts late port-register
-  leaves and speeds the core reset's local clock chain, and port skew (47.8 ps at SS, 42.9 ps at TT) and output
-  setup pass in the sign-off of top-21 with the hold ECO of 9600e90 (59.4 ps and -34.2 ps before it).
+  `electrical` passed on top-17 and top-20 (see Open for top-22).
+- The top's reset-gated outputs: the hold ECO speeds the core reset's local clock chain, and output setup passes
+  in the sign-offs of top-21 with the hold ECO of 9600e90 (-34.2 ps before it) and of top-22. The same stage
+  lifts late port-register leaves: port skew passed on top-21 with it (47.8 ps at SS; see Open for top-22).
 - The tile's timing views carry the tile's derates in their setup and hold arcs (`runs/view_derates.rst`).
 - CI (`.ci/run`, which calls `make ci`).
 
 Open (each miss also stands in `signoff/pending`):
-- The top's timing. Top-21 with the hold ECO of 9600e90 (`runs/top21_eco.rst`) signs off at -52.9 ps of setup
-  at SS into `u_lane0/head_pop[1]` (17 endpoints, 0.246 ns in all), all of it on the merge loop between tiles;
-  hold, output setup and port skew pass there. Its worst path's launching tile is clocked 48 ps after the
-  capturing one, but the loop from `u_lane0` to `u_lane6` and back averages -30.6 ps, so no choice of tile clock
-  arrivals closes it: the loop's data paths must shorten. Top-20 signed off at -31.4 ps, top-17 at -17.5 ps, and
-  the best flow figure remains top-18's -2.33 ps, whose sign-off was lost with its machine. Four attempts are
-  recorded in the pending list.
-- Flat timing (`make check-flat-timing`) fails on top-21: -42.0 ps at SS on the merge loop into `u_lane0`, -34.2 ps
-  on the top's own paths (`quad_valid[3]`) and -7.7 ps of hold at FF (`scan_in[18]`), before the hold ECO of 9600e90, after which it has not been run; top-20 read -25.7 ps.
-- The top's Vt check: the mix meets its targets on top-21 (79.5% RVT, 3.4% SLVT in the final database), and the
-  check failed on the setup (-52.9 ps at SS) and hold (-7.7 ps at FF) misses of top-21 before its hold ECO of
-  9600e90, after which it has not been run. The floorplan figures pass on top-21, and scan shift
-  passes through all of its chains.
-- Slew at the top: two tile inputs at 100.1 ps against 100 at SS after the hold ECO of 9600e90 (`electrical`),
-  left by a rule of that form that f39312d takes out; f39312d has not been signed off.
-- The top's setup ECO (`flow/rast_top/eco_setup.tcl`, repeater moves): on top-21 its estimate gained 43.7 ps
-  and the routed result lost 7.4 ps (-60.24 ps), because a moved repeater's new input wire came out slow; the
-  stage kept its input. Its moves are judged on placement estimates that the routed spine does not keep.
+- The top's timing. Top-22 (`runs/top22.rst`) signs off at -36.7 ps of setup at SS into `u_lane1/head_pop[1]`
+  (4 endpoints, 0.059 ns in all), all on the merge loop, with hold (+2.7 ps at FF) and output setup met. Before
+  the hold ECO the routed loop read -9.8 ps (`u_lane7` into `u_lane1`); the ECO's slew repair grew the pop's
+  driver to BUFx24 and the net's new route came back with three times the resistance. The loop from `u_lane1`
+  to `u_lane7` and back is 1.7 ps short in sum, so tile clock arrivals alone cannot close it; on its worst path a
+  BUFx24 drives four loads on 45.8 fF and the far OR4x1 takes 71.7 ps at 175 ps of input slew. Earlier tops
+  signed off at -52.9 ps (top-21), -31.4 ps (top-20) and -17.5 ps (top-17). Four attempts are recorded in the
+  pending list.
+- Flat timing (`make check-flat-timing`) fails on top-22 on the merge loop alone: -51.2 ps at SS into `u_lane1`;
+  the top's own paths pass (setup +4.6 ps at SS, hold +2.7 ps at FF).
+- The top's Vt check: the mix meets its targets on top-22 (80.6% RVT, 2.2% SLVT in the final database), and the
+  check fails on the setup miss (-36.7 ps at SS) alone. Scan shift passes on top-22 through all 21 chains.
+- Slew at the top: `u_lane1/head_pop[1]` at 213.9 ps and `u_lane7/head_pop[2]` at 105.6 ps against the tile's
+  100 ps at SS on top-22 (`electrical`), the two pins whose drivers the hold ECO grew; the ECO judges sizes on
+  the old extraction, and a grown driver's net is routed again.
+- Port skew on top-22: 59.2 ps at SS and 52.2 ps at TT against 50 (`clocks`), on `u_merge.out_data[198]`, a
+  port register through `scan_in[18]` that the tree hook's port balancing and the hold ECO's lifts do not count.
+- The top's setup ECO (`flow/rast_top/eco_setup.tcl`, repeater moves) runs only with `SETUP_ECO=1`: in each of
+  its three routed runs (top-17, twice on top-21) its estimate gained and the routed result was worse than its
+  input, because a moved repeater's new wire came out slow.
 - The commit sweeps' limits: `clk` and `ring_clk` keep one phase (the ring period is exactly ten clocks), so the
   reset moves in whole clocks; in the first sweep's order that waits for bit 0 to read 0, the write comes two
   ring edges after that read; the scissor is checked on x only, with lane 2 alone; in the restart sweep the
@@ -187,7 +178,7 @@ Open (each miss also stands in `signoff/pending`):
   snapshot handshake and a ring reset during a commit have no sweep of their own.
 - The tile does not repeat to the digit across machines of different CPU types (lane-13 and lane-14 differ from
   detailed routing on), so a figure names its run and machine.
-- The top's timing views (`make views-top`) have not been built from top-21.
+- The top's timing views (`make views-top`) have not been built from top-22.
 - Release 1.0: not made, because no build of one commit has reached the top's sign-off with SIGNOFF PASS (see
   Release below).
 
