@@ -164,6 +164,8 @@ The other slack items pass: hold +2.7 ps at FF in both modes, output setup at SS
 modes and corners name the same two pins (213.9 ps at SS, 212.8 ps at TT, 214.1 ps at FF on the first).
 ``clocks`` fails rather than stands open because its pending row had been taken out after top-21's sign-off
 with the hold ECO's first form, where port skew passed at 47.8 ps; the row is back with top-22's figure.
+With the rows of ``signoff/pending`` written for top-22, ``signoff run signoff/rast_top.toml --only
+slack,electrical,clocks -j 10 --out build/top_pending_check`` (05:22 to 05:28) reads all three OPEN.
 Static drop 1.21% on VDD and 1.44% on VSS; 221.04 mW on the workload at TT; 1,075,600 um of wire; bench 16 of
 16, coverage and mutants (28 of 30, 18 of 20, the same four survivors as top-21's run) pass inside the same
 run. The run wrote top-22's figures to ``signoff.csv``.
