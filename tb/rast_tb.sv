@@ -154,6 +154,12 @@ module rast_tb;
   int expect_total = 0;
   int window_first = -1;
   int window_last = -1;
+  logic [7:0] window_mask = 8'h00;
+  localparam int MaxStretches = 256;
+  int stretch_first [MaxStretches];
+  int stretch_last [MaxStretches];
+  logic [7:0] stretch_mask [MaxStretches];
+  int stretch_total = 0;
   int lane_window_first = -1;
   int lane_window_last = -1;
 
@@ -460,6 +466,12 @@ module rast_tb;
           run_start = prim_index;
         prim_index++;
       end else if (code == OpConfig || code == OpDrain || code == OpExpect) begin
+        if (run_start >= 0 && stretch_total < MaxStretches) begin
+          stretch_first[stretch_total] = run_start;
+          stretch_last[stretch_total] = prim_index - 1;
+          stretch_mask[stretch_total] = lane_mask;
+          stretch_total++;
+        end
         if (run_start >= 0 && prim_index - run_start > best_length) begin
           best_length = prim_index - run_start;
           lane_window_first = run_start;
@@ -481,8 +493,10 @@ module rast_tb;
           scissor_x = ScissorReset;
           scissor_y = ScissorReset;
         end
-        if (ops[index][279:256] == 24'd3)
+        if (ops[index][279:256] == 24'd3) begin
           window_first = prim_index;
+          window_mask = lane_mask;
+        end
         if (ops[index][279:256] == 24'd4)
           window_last = prim_index - 1;
       end else if (code != OpIdle) begin
@@ -491,6 +505,12 @@ module rast_tb;
     end
     if (index == MaxOps)
       fail({"no END op in ", in_path});
+    if (run_start >= 0 && stretch_total < MaxStretches) begin
+      stretch_first[stretch_total] = run_start;
+      stretch_last[stretch_total] = prim_index - 1;
+      stretch_mask[stretch_total] = lane_mask;
+      stretch_total++;
+    end
     if (run_start >= 0 && prim_index - run_start > best_length) begin
       lane_window_first = run_start;
       lane_window_last = prim_index - 1;
@@ -2167,6 +2187,10 @@ module rast_tb;
           cycles = east_cycles;
         end
         $display("FIGURE prims_per_clock %s", rate_text(count, cycles));
+        // requirement: the block sustains two primitives per clock while they average two quads or fewer
+        if (count < 2 * cycles)
+          fail($sformatf("sustained workload: %s primitives per clock, below the two per clock the block sustains",
+                         rate_text(count, cycles)));
         $display("FIGURE window_start_ns %0d", longint'(accept_edge[window_first] * period_ns));
         $display("FIGURE window_end_ns %0d", longint'(accept_edge[window_last] * period_ns) + 1);
       end else begin
@@ -2175,12 +2199,17 @@ module rast_tb;
         $display("window: %0d quad records in %0d clocks at the east port, clocks %0d to %0d", count, cycles,
                  east_start_edge, east_end_edge);
         $display("FIGURE quads_per_clock %s", rate_text(count, cycles));
+        // requirement: four quads per clock while primitives average more than two quads
+        if (count < 4 * cycles)
+          fail($sformatf("sustained quads: %s quad records per clock, below the four per clock the block sustains",
+                         rate_text(count, cycles)));
       end
     end
 
     if (test_name == "masks") begin
       int first;
       int last;
+      logic [7:0] measured_lanes;
 
       // a window marked in the vectors wins over the longest stretch with one lane enabled
       first = -1;
@@ -2205,6 +2234,46 @@ module rast_tb;
       if (count * 100 > cycles * 55)
         fail($sformatf("one lane enabled completed %s primitives per clock, more than two credits allow",
                        rate_text(count, cycles)));
+      // two credits over a round trip of four clocks (lanes 0 to 3) or five (lanes 4 to 7) give 0.5 or 0.4
+      // primitives per clock; fewer means a credit is lost or held
+      if ($countones(window_mask) != 1)
+        fail($sformatf("masks vectors: lane mask %02h in the measured window, not one lane", window_mask));
+      else if (count * 100 < cycles * ((window_mask & 8'h0f) != 0 ? 50 : 40))
+        fail($sformatf("one lane enabled (mask %02h) completed %s primitives per clock, fewer than two credits give",
+                       window_mask, rate_text(count, cycles)));
+
+      // the same two bounds on every lane: each stretch with one lane enabled whose primitives are one block
+      // each and leave quads, at least 16 long, measured from its fifth primitive so that the commit and the
+      // traffic before it have settled
+      measured_lanes = 8'h00;
+      for (int stretch = 0; stretch < stretch_total; stretch++) begin
+        bit one_block;
+
+        first = stretch_first[stretch] + 4;
+        last = stretch_last[stretch];
+        if (last - first < 12)
+          continue;
+        one_block = 1'b1;
+        for (int index = stretch_first[stretch]; index <= last; index++)
+          if (prim_quads[index] == 0 || prim_blocks[index] != 1)
+            one_block = 1'b0;
+        if (!one_block)
+          continue;
+        measured_lanes |= stretch_mask[stretch];
+        cycles = last_out_edge[last] - last_out_edge[first];
+        count = longint'(last - first);
+        $display("one lane (mask %02h): primitives %0d to %0d completed in %0d clocks (%s per clock)",
+                 stretch_mask[stretch], first, last, cycles, rate_text(count, cycles));
+        if (count * 100 > cycles * 55)
+          fail($sformatf("one lane enabled (mask %02h) completed %s primitives per clock, more than two credits allow",
+                         stretch_mask[stretch], rate_text(count, cycles)));
+        if (count * 100 < cycles * ((stretch_mask[stretch] & 8'h0f) != 0 ? 50 : 40))
+          fail($sformatf("one lane enabled (mask %02h) completed %s primitives per clock, fewer than two credits give",
+                         stretch_mask[stretch], rate_text(count, cycles)));
+      end
+      if (measured_lanes != 8'hff)
+        fail($sformatf("masks vectors: lanes %02h have no stretch of one-block primitives with that lane alone",
+                       ~measured_lanes));
     end
 
     if (test_name == "latency") begin

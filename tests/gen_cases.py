@@ -582,6 +582,13 @@ def masks():
         run.random_prim(max_quads=1, null_rate=0)
     run.mark(MARK_WINDOW_END)
     run.expect()
+
+    # every lane alone for one-block primitives, so that the bench bounds each lane's rate by its two credits
+    for lane in range(8):
+        run.config(mask=1 << lane)
+        for _ in range(24):
+            run.random_prim(max_quads=1, null_rate=0)
+        run.expect()
     return run
 
 
