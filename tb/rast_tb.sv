@@ -2286,6 +2286,9 @@ module rast_tb;
       if (worst < 0)
         fail("latency vectors: no primitive sent into an idle block");
       $display("FIGURE latency_cycles %0d", worst);
+      // requirement: at most 18 cycles from the input handshake to the first quad in an otherwise idle block
+      if (worst > 18)
+        fail($sformatf("latency: %0d cycles from input handshake to first quad in an idle block, more than 18", worst));
 
       // Beats taken into an idle block must end as the block walk and the merge allow, counted from the
       // fastest single primitive of one block.
