@@ -567,9 +567,10 @@ A commit of lane mask zero keeps the old mask, sets the mask error (register 3 b
 scissor, clears the contract error and acknowledges. Traffic continues on the old lanes. The next commit of a
 mask that is not zero clears the mask error.
 
-With one lane enabled, dispatch and the merge serve that lane alone. The block then takes at most 0.5
-primitives per clock on lanes 0 to 3 and 0.4 on lanes 4 to 7, because two credits cover a round trip of four
-or five clocks.
+With one lane enabled, dispatch and the merge serve that lane alone. The block then takes 0.5 primitives per
+clock on lanes 0 to 3 and 0.4 on lanes 4 to 7, because two credits cover a round trip of four or five clocks.
+It takes no more than that, and while records wait at the west port, the east port is ready and each
+primitive is one block, no fewer.
 
 A scissor whose minimum exceeds its maximum on either axis makes every primitive's clipped box empty, so
 every primitive yields a null token and is counted as culled.

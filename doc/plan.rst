@@ -1188,23 +1188,28 @@ run compares every quad record with the model and the counters after each snapsh
      - random primitives with random back-pressure and gaps
      -
    * - ``workload``
-     - sustained primitives of two quads or fewer on average, and the activity for power
+     - sustained primitives of two quads or fewer on average, and the activity for power. The run fails when
+       the measured rate is below 2.0.
      - ``bench_prims_per_clock`` at least 2.0
    * - ``quads``
-     - fully and partly covered 4x4-quad boxes
+     - fully and partly covered 4x4-quad boxes. The run fails when the measured rate is below 4.0.
      - ``bench_quads_per_clock`` at least 4.0
    * - ``latency``
      - an idle block and one primitive at a time, including a first quad followed by three empty blocks.
        Each primitive of a two-record beat taken into an idle block must end no later than the block walk
-       and the merge allow, counted from the fastest one-block primitive sent alone.
+       and the merge allow, counted from the fastest one-block primitive sent alone. The run fails when the
+       first quad of a primitive sent into an idle block leaves more than 18 cycles after its handshake.
      - ``bench_latency_cycles`` at most 18
    * - ``scissor``
      - odd and even bounds on both axes, primitives outside the scissor on each side
      -
    * - ``masks``
      - every single-lane and two-lane mask committed in traffic, masks that remove the lanes under the
-       pointers, and a mask of zero. A window of 100 primitives runs on lane 2 alone.
-     - ``bench_single_lane_prims_per_clock`` at most 0.55
+       pointers, and a mask of zero. A window of 100 one-block primitives runs on lane 2 alone, then 24 on
+       each lane alone. Every stretch of at least 16 one-block primitives on one lane, timed from its fifth
+       primitive, must stay within the credit limit: at most 0.55 primitives per clock, and at least 0.50 on
+       lanes 0 to 3 and 0.40 on lanes 4 to 7 (section Credit loops).
+     - ``bench_single_lane_prims_per_clock`` at most 0.55, at least 0.50 (lane 2)
    * - ``contract``
      - out-of-contract, zero-area and empty-box primitives in traffic, one out-of-contract primitive through
        each lane, thin slivers, the box (0, 0) (8, 0) (0, 8) in both windings, and spreads of 2302 units

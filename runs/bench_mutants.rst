@@ -44,6 +44,16 @@ change when the RTL changes.
      - 28 of 30
      - 18 of 20
      - 13, 14, 90, 99
+   * - mutants-8
+     - RTL of 8677c09, bench and masks vectors of 0d8c850 (rate floors)
+     - 28 of 30
+     - 18 of 20
+     - 13, 14, 90, 100 (99 of mutants-7, renumbered)
+   * - mutants-9
+     - RTL of 8677c09, bench of 375c06c (latency bound added)
+     - 28 of 30
+     - 18 of 20
+     - 13, 14, 90, 100
 
 Mutants-1 showed gaps that the bench then closed. The masks run now commits every single-lane and two-lane
 mask, which reaches every entry of dispatch's lane table (survivor 8). The contract run adds thin slivers whose
@@ -99,3 +109,68 @@ Mutants-7 (``signoff run signoff/rast_top.toml --only design,bench,mutants,cover
 for the mutants) runs the RTL with the port reset copies taken out again, after top-14's sign-off failed
 ``crossings`` on them. The bench passes 16 of 16 runs, the mutants catch 28 of 30 and 18 of 20 in control
 with the four survivors of mutants-4 under their old numbers, and coverage stays at 100% of lines and branches.
+
+Rates and latency as pass conditions
+------------------------------------
+
+Up to commit 72a3189 the workload and quads runs printed their rates and the latency run its figure, and each
+passed at any value; the masks run bounded the single-lane rate from above only. A dispatch whose lanes start with one credit instead of two
+(``rtl/rast_dispatch.sv``, the reset value of ``credit_count`` changed from ``2'd2`` to ``2'd1``) therefore
+passed every run: the records and their order are unchanged, and only the rates fall. With that change in a
+scratch copy of the tree, built with Verilator as the sign-off builds the bench, the workload run read 1.603
+primitives per clock (999 primitives leaving the east port in 623 clocks) and the single-lane window 0.250
+(lane 2, 99 primitives in 396 clocks).
+
+Commit 0d8c850 makes the rates pass conditions, with the bars of the plan's bench table (section Credit
+loops for the single-lane figures):
+
+- ``workload`` fails below 2.0 primitives per clock, and ``quads`` below 4.0 quad records per clock.
+- ``masks`` ends with 24 one-block primitives on each lane alone (``tests/gen_cases.py``). Every stretch of
+  at least 16 one-block primitives with one lane enabled, timed from its fifth primitive, must lie between
+  0.50 and 0.55 primitives per clock on lanes 0 to 3 and between 0.40 and 0.55 on lanes 4 to 7, and the run
+  fails when a lane has no such stretch. The lane-2 window of 100 primitives keeps its upper bound and gains
+  the lower one.
+
+Commit 375c06c adds the requirement's latency bound: ``latency`` fails when a primitive sent into an idle
+block leaves its first quad more than 18 cycles after its input handshake.
+
+Runs, 2026-12-26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - how it was run
+     - result
+   * - 0d8c850 as committed (mutants-8)
+     - ``signoff run signoff/rast_top.toml --only lock,design,bench,mutants,coverage``
+     - bench 16 of 16 (95 s), rates 2.000, 4.000, 0.502 on the lane-2 window; each lane alone 0.513
+       (lanes 0 to 3) and 0.413 (lanes 4 to 7) over 19 intervals; mutants 28 of 30 and 18 of 20, survivors
+       13, 14, 90 and 100; coverage 100% of 967 lines and 278 branches
+   * - 375c06c as committed (mutants-9)
+     - the same command
+     - bench 16 of 16 (93 s), the same rates and latency 17 cycles; mutants 28 of 30 and 18 of 20 with the
+       same four survivors; coverage 100% of lines and branches
+   * - 0d8c850 with one credit per lane after reset
+     - clean clone, ``signoff run signoff/rast_top.toml --only design,bench``
+     - bench FAIL, 14 of 16: ``workload`` at 1.603 primitives per clock, ``masks`` at 0.250 on lane 2
+   * - 0d8c850 with one credit on lane 0, lane 3 or lane 7 alone
+     - scratch Verilator build, ``masks`` and ``workload`` runs
+     - ``masks`` fails on that lane (0.250, 0.250, 0.200); ``workload`` fails for lane 7 alone (1.598) and
+       passes for lane 0 or 3, since one credit over a four-clock round trip still gives the 0.25 per lane
+       that two primitives per clock need
+   * - 0d8c850 bench with the east port ready in 95% of clocks during ``quads``
+     - scratch Verilator build, ``quads`` run
+     - ``quads`` fails at 3.830 quad records per clock (1904 in 497 clocks)
+   * - 375c06c with two extra registers on ``quad_valid`` and ``quad_data`` in the output FIFO
+     - scratch Verilator build, ``latency`` run
+     - ``latency`` fails at 19 cycles (17 without them)
+
+Survivor 100 is the block-test pass register of ``u_lane4`` stuck at 0, the same register and argument as
+96 and 99 above. The survivors' arguments are unchanged.
+
+Weakness left: the lower bounds are taken over stretches of 20 primitives on lanes other than lane 2, so a
+fault that slows one lane by a single clock in about 20 primitives would still pass; the windows of the
+workload and quads runs are 1000 primitives and 476 clocks. One extra clock of latency (18) is within the
+requirement and passes.
+

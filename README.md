@@ -21,8 +21,8 @@ columns 0 and 1, the eight tiles in two rows about the spine, the merge in the c
 FIFO along the east edge.
 
 **The design is not signed off.** The specification, the model, the RTL and the bench are complete, and the
-bench meets the throughput and latency targets. The lane tile is signed off: run lane-16 (`runs/top22.rst`),
-built from this checkout's flow at 41943c9 on a machine with AMD EPYC cores, reads SIGNOFF PASS (27 checks
+bench meets the throughput and latency targets, each of which is a pass condition of its run. The lane tile
+is signed off: run lane-16 (`runs/top22.rst`), built from this checkout's flow at 41943c9 on a machine with AMD EPYC cores, reads SIGNOFF PASS (27 checks
 passed, +5.28 ps of setup at SS, +3.68 ps of hold at FF), the same figures to the last digit as lane-13
 (build-1 on a 2.0 GHz Xeon, `runs/build1.rst`), which passed the release bars too. Lane-14 and lane-15 (an
 earlier EPYC machine, `runs/top20.rst`) differed from detailed routing on.
@@ -70,12 +70,12 @@ and are estimates until the top is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained primitives, at most two quads each | at least 2.0 per clock | 2.000 | bench `test=workload`, a174f80 |
-| sustained quads, more than two quads each | at least 4.0 per clock | 4.000 | bench `test=quads`, a174f80 |
-| latency, input handshake to first quad, idle block | at most 18 clocks | 17 | bench `test=latency`, a174f80 |
-| single enabled lane | about 0.4 to 0.5 primitives per clock | 0.502 | bench `test=masks`, a174f80 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | RTL of 8677c09 with the bench of 365170d (`signoff run --only lock,design,bench,coverage,mutants`, `runs/top21.rst`) |
-| coverage | 90% of lines and branches | 100% of lines (967), 100% of branches (278) | the same run as the mutants, 8677c09 and 365170d |
+| sustained primitives, at most two quads each | at least 2.0 per clock (the run fails below it) | 2.000 | bench `test=workload`, mutants-9 at 375c06c |
+| sustained quads, more than two quads each | at least 4.0 per clock (the run fails below it) | 4.000 | bench `test=quads`, mutants-9 at 375c06c |
+| latency, input handshake to first quad, idle block | at most 18 clocks (the run fails above it) | 17 | bench `test=latency`, mutants-9 at 375c06c |
+| single enabled lane | 0.5 primitives per clock on lanes 0 to 3, 0.4 on lanes 4 to 7 (the run fails outside 0.50 to 0.55 or 0.40 to 0.55) | 0.502 over 100 primitives on lane 2; 0.513 on each of lanes 0 to 3 and 0.413 on each of lanes 4 to 7, over 20 primitives | bench `test=masks`, mutants-9 at 375c06c |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | mutants-9: RTL of 8677c09 with the bench of 375c06c (`signoff run --only lock,design,bench,mutants,coverage`, `runs/bench_mutants.rst`) |
+| coverage | 90% of lines and branches | 100% of lines (967), 100% of branches (278) | the same run as the mutants |
 | core clock at SS, 5% OCV, 30 ps uncertainty | slack at least 0 at sign-off | tile +5.3 ps (sign-off); top -36.7 ps (sign-off of the latest top, 4 endpoints, 0.059 ns in all, the merge loop alone), -9.8 ps on the loop in the routed top before its hold ECO; top -52.9 ps (sign-off, 17 endpoints, 0.246 ns in all); top -17.5 ps (sign-off, 4 merge loop inputs of `u_lane7`, TNS -0.033 ns), -8.6 ps in flat timing; top -2.33 ps in the flow's final report (`u_lane1/head_pop[3]`, TNS -0.002 ns, no sign-off) | lane-16; top-22; top-21 ECO; top-17; top-18 |
 | placed slack, both levels | at least -50 ps | tile -14.5 ps; top -0.4 ps, in flat timing with the routed tile -0.4 ps and the merge loop +21.1 ps | lane-7; top-4 |
 | hold at FF | at least 0 | tile +3.7 ps (sign-off); top +2.7 ps (sign-off of the latest top); top +3.2 ps (sign-off of top-21 with the hold ECO of 9600e90); top -7.7 ps (sign-off of top-21 before its ECO was run again, one scan input from `scan_in[18]`); top +4.8 ps (sign-off, after the ECO's 11 hold buffers); top +3.57 ps in the flow's final report (9 buffers) | lane-16; top-22; top-21 ECO; top-21; top-17; top-18 |
