@@ -162,6 +162,12 @@ Runs, 2026-12-26:
    * - 0d8c850 bench with the east port ready in 95% of clocks during ``quads``
      - scratch Verilator build, ``quads`` run
      - ``quads`` fails at 3.830 quad records per clock (1904 in 497 clocks)
+   * - 36eda75, clean clone, ``.ci/run`` with an empty HOME
+     - ``make ci``, then ``signoff run signoff/rast_top.toml --only gatesim -j 8`` on the top netlist that the
+       CI stage ``synth-top`` wrote (tiles from their RTL)
+     - CI passes in 25 min 50 s; gatesim passes all twelve runs on the synthesized netlist from three random
+       starts and from all ones, with the same rates (2.000, 0.502, 0.413 on lane 7); its final-netlist part
+       could not run (no routed top on this machine) and reads as an error
    * - 375c06c with two extra registers on ``quad_valid`` and ``quad_data`` in the output FIFO
      - scratch Verilator build, ``latency`` run
      - ``latency`` fails at 19 cycles (17 without them)
